@@ -57,7 +57,9 @@ Port              Dir  Width  Meaning
 ``scan_mode``     in   1      Test mode, opens the clock gates. 0 in functional
                               mode.
 ``scan_in``       in   16     Scan chain inputs.
-``scan_out``      out  16     Scan chain outputs.
+``scan_out``      out  16     Scan chain outputs. Each is the output of the last
+                              flop of its chain and carries no meaning outside
+                              test mode.
 ================  ===  =====  =================================================
 
 Fetch requests

@@ -83,6 +83,27 @@ set place_density 0.62
 set max_fanout 24
 set setup_repair_iterations 600
 
+# clock tree
+# M5 is the lightest clock layer (19 ohm/um against the 51 of the platform's clock estimate)
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# global route
+set routing_adjustment 0.25
+
+# hold
+# delay cells with their least delay at FF and their greatest at SS, in ps, from the kit's Liberty
+# at 20 ps input slew and 1.5 fF
+set hold_margin 10
+set hold_passes 4
+set hold_cell_delays {HB1xp67_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 28 HB3xp67_ASAP7_75t_R 36 HB4xp67_ASAP7_75t_R 45}
+set hold_cell_setup_delays {HB1xp67_ASAP7_75t_R 40 HB2xp67_ASAP7_75t_R 62 HB3xp67_ASAP7_75t_R 86 HB4xp67_ASAP7_75t_R 112}
+set hold_slow_ratio 0.5
+set hold_setup_guard 20
+
 proc read_lefs {} {
     global tech_lef cell_lefs macro_lefs
     read_lef $tech_lef
@@ -107,3 +128,6 @@ proc kit_layers {} {
     source $kit/setRC.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,117 @@
+source flow/settings.tcl
+read_libs slow
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+kit_layers
+set_dont_use $dont_use
+set_dont_use $slvt_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# macro clock pins off the core clock net
+# The tree builder would give the macros a tree of their own and clock them early, so they
+# wait beside it and join the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $clock_net} {
+            lappend macro_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+if {[llength $macro_clock_pins] != 16} {
+    error "expected 16 macro clock pins on [$clock_net getName], found [llength $macro_clock_pins]"
+}
+
+# tree
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# nets of the core clock tree that no clock gate stops
+proc ungated_tree_nets {root} {
+    set found {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![string match BUF* [$master getName]]} continue
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+proc drives_flops {net} {
+    foreach iterm [$net getITerms] {
+        if {[string match DFF* [[[$iterm getInst] getMaster] getName]] || [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# macro clock pins onto the nearest leaf of the register tree
+set leaves {}
+foreach net [ungated_tree_nets $clock_net] {
+    if {$net eq $clock_net || ![drives_flops $net]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend leaves [list $net [$iterm getInst]] }
+    }
+}
+if {![llength $leaves]} { error "no ungated leaf of the clock tree" }
+set file [open $reports/cts_macro_clocks.txt w]
+foreach iterm $macro_clock_pins {
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net driver
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    lassign $best net driver
+    $iterm connect $net
+    puts $file [format "%s/%s %s %s %.1f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$net getName] [$driver getName] [expr {$best_distance / double($dbu)}]]
+}
+close $file
+
+# port budgets again, now from the built tree
+# No setup repair follows the tree. On the placed RTL of run r04 it ran over 35 minutes without
+# finishing a pass, and the misses it faces belong to the RTL.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+report_clock_latency -digits 1 >> $reports/cts_skew.txt
+report_checks -path_delay max -digits 1 > $reports/cts_setup_before.txt
+
+estimate_parasitics -placement
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/cts_hold_before.txt
+set file [open $reports/cts_figures.txt w]
+puts $file "wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $file "tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $file "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+close $file
+
+write_db $build/5_1_cts.odb

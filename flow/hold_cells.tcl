@@ -1,0 +1,103 @@
+# Hold is mended by chains of delay cells in front of each failing pin, sized from its slack.
+# repair_timing -hold updates the required times of the whole design after every endpoint,
+# which took over 20 minutes without finishing the first of 13,626 endpoints (run r04), so the
+# cells go in by the thousand between timing updates.
+
+# worst hold slack of every endpoint under the margin, by scene
+proc hold_misses {scenes margin} {
+    set misses [dict create]
+    foreach scene $scenes {
+        set report_file $::reports/hold_endpoints_$scene.txt
+        report_checks -path_delay min -group_path_count 1000000 -format end -scenes $scene > $report_file
+        set channel [open $report_file]
+        set lines [split [read $channel] "\n"]
+        close $channel
+        foreach line $lines {
+            if {![regexp {^(\S+)\s+\(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required arrival slack]} {
+                continue
+            }
+            if {$slack >= $margin} continue
+            if {![dict exists $misses $pin $scene] || $slack < [dict get $misses $pin $scene]} {
+                dict set misses $pin $scene $slack
+            }
+        }
+    }
+    return $misses
+}
+
+# delay cells for a hold shortfall at the fast corner, longest first
+proc hold_chain {need} {
+    set chain {}
+    while {$need > 0} {
+        set picked ""
+        foreach {cell delay} $::hold_cell_delays {
+            if {$delay >= $need} { set picked $cell; break }
+        }
+        if {$picked eq ""} {
+            set picked [lindex $::hold_cell_delays end-1]
+        }
+        lappend chain $picked
+        set need [expr {$need - [dict get $::hold_cell_delays $picked]}]
+    }
+    return $chain
+}
+
+proc insert_hold_cells {scenes margin passes report_file {parasitics -placement}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set file [open $report_file w]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        estimate_parasitics $parasitics
+        set misses [hold_misses $scenes $margin]
+        puts $file "pass $pass: [dict size $misses] endpoints under $margin ps"
+        if {![dict size $misses]} break
+        set inserted 0
+        set short 0
+        dict for {name slacks} $misses {
+            # the slow corner sees each cell at about twice its fast delay
+            set need 0
+            dict for {scene slack} $slacks {
+                set scene_need [expr {$margin - $slack}]
+                if {$scene eq "slow"} { set scene_need [expr {$scene_need * $::hold_slow_ratio}] }
+                if {$scene_need > $need} { set need $scene_need }
+            }
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL" || $pin eq ""} { error "no pin $name" }
+            if {[$pin is_top_level_port]} {
+                incr short
+                puts $file "  output port left alone: $name"
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+
+            # cells that the pin's setup slack can't carry stay out, and the pin is listed
+            # A macro input keeps its whole chain, because its hold at FF can't be mended by the
+            # clock period and its setup rests on a typical-only view.
+            set setup_room [expr {[get_property $pin slack_max] - $::hold_setup_guard}]
+            if {[[[$iterm getInst] getMaster] isBlock]} { set setup_room 1e9 }
+            set chain {}
+            foreach cell [hold_chain $need] {
+                set cost [dict get $::hold_cell_setup_delays $cell]
+                if {$cost > $setup_room} break
+                set setup_room [expr {$setup_room - $cost}]
+                lappend chain $cell
+            }
+            if {[llength $chain] < [llength [hold_chain $need]]} {
+                incr short
+                puts $file "  short of setup room: $name needs [format %.1f $need] ps"
+            }
+
+            set box [$iterm getBBox]
+            set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+            foreach cell $chain {
+                insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+                    -buffer_name hold_cell -net_name hold_net
+                incr inserted
+            }
+        }
+        puts $file "pass $pass: $inserted delay cells, $short endpoints short of setup room"
+        flush $file
+        detailed_placement
+    }
+    close $file
+}
