@@ -216,6 +216,8 @@ module dci_tb;
 
   // measurements
   bit measure_on = 0;
+  int eligible_least = 4;
+  int eligible_most = QUEUES;
   int eligible_run = 0;
   longint window_cycles = 0;
   longint window_releases = 0;
@@ -225,6 +227,7 @@ module dci_tb;
   int burst_beats = -1;
   // the design's default write-queue depth
   localparam int wrq_depth = 2;
+  localparam int four_queue_depth = 64;
   bit burst_starved = 0;
   int burst_releases = 0;
   bit parity_watch = 0;
@@ -446,10 +449,10 @@ module dci_tb;
     if (occ_fire)
       model.occupancy(occ_queue, occ_level);
 
-    // release rate while four or more queues have landed heads
+    // release rate while enough queues have landed heads
     if (measure_on) begin
       eligible = model.eligible_queues(3);
-      eligible_run = eligible >= 4 ? eligible_run + 1 : 0;
+      eligible_run = eligible >= eligible_least && eligible <= eligible_most ? eligible_run + 1 : 0;
       if (eligible_run > 12) begin
         window_cycles++;
         if (desc_fire)
@@ -1002,6 +1005,51 @@ module dci_tb;
     deep_queues.delete();
     free_queues();
     finish_traffic();
+    four_queues();
+    finish_traffic();
+  endtask
+
+  // exactly four deep queues, all landed before desc_ready rises, pacing off
+  // With only four queues ready, any extra cycle between a queue's pick and its next pick
+  // shows as a lost release, which more queues would hide.
+  task automatic four_queues();
+    int queues[$];
+    int waited;
+
+    reg_write(12'h000, 0);
+    dma.delay_min = 1;
+    dma.delay_max = 20;
+    ready_percent = 0;
+    for (int i = 0; i < 4; i++) begin
+      queues.push_back(idle_queue());
+      repeat (four_queue_depth / 4) request_fetch(queues[i], 4);
+    end
+    wait_all_tagged(4000);
+    waited = 0;
+    while (!model.all_returned() && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(20);
+    if (model.outstanding != 4 * four_queue_depth)
+      error($sformatf("bench: %0d descriptors held before the four-queue window", model.outstanding));
+
+    eligible_most = 4;
+    start_window();
+    ready_percent = 100;
+    wait_drained(2000);
+    measure_on = 0;
+    eligible_most = QUEUES;
+
+    figure("four_queue_permille", window_permille());
+    $display("NOTE %0d releases in %0d cycles with exactly four eligible queues", window_releases, window_cycles);
+    if (window_cycles < 3 * four_queue_depth)
+      error($sformatf("only %0d cycles with exactly four eligible queues", window_cycles));
+    else if (window_permille() < 1000)
+      error($sformatf("%0d releases in %0d cycles with exactly four eligible queues", window_releases,
+                      window_cycles));
+    reg_write(12'h000, 1);
+    free_queues();
   endtask
 
   // two-lane beats into one bank while other banks release
