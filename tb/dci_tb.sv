@@ -216,7 +216,6 @@ module dci_tb;
 
   // measurements
   bit measure_on = 0;
-  int eligible_least = 4;
   int eligible_most = QUEUES;
   int eligible_run = 0;
   longint window_cycles = 0;
@@ -449,10 +448,10 @@ module dci_tb;
     if (occ_fire)
       model.occupancy(occ_queue, occ_level);
 
-    // release rate while enough queues have landed heads
+    // release rate while four or more queues have landed heads
     if (measure_on) begin
       eligible = model.eligible_queues(3);
-      eligible_run = eligible >= eligible_least && eligible <= eligible_most ? eligible_run + 1 : 0;
+      eligible_run = eligible >= 4 && eligible <= eligible_most ? eligible_run + 1 : 0;
       if (eligible_run > 12) begin
         window_cycles++;
         if (desc_fire)
@@ -1030,6 +1029,8 @@ module dci_tb;
       cycles(1);
       waited++;
     end
+    if (waited >= 2000)
+      error("bench: descriptors of the four queues still not returned");
     cycles(20);
     if (model.outstanding != 4 * four_queue_depth)
       error($sformatf("bench: %0d descriptors held before the four-queue window", model.outstanding));
