@@ -1040,7 +1040,6 @@ module dci_tb;
     ready_percent = 100;
     wait_drained(2000);
     measure_on = 0;
-    eligible_most = QUEUES;
 
     figure("four_queue_permille", window_permille());
     $display("NOTE %0d releases in %0d cycles with exactly four eligible queues", window_releases, window_cycles);
@@ -1049,6 +1048,28 @@ module dci_tb;
     else if (window_permille() < 1000)
       error($sformatf("%0d releases in %0d cycles with exactly four eligible queues", window_releases,
                       window_cycles));
+
+    // the same four queues refilled while they release
+    deep_queues = queues;
+    deep_target = 24;
+    deep_on = 1;
+    cycles(150);
+    start_window();
+    cycles(600);
+    measure_on = 0;
+    deep_on = 0;
+    deep_queues.delete();
+    eligible_most = QUEUES;
+
+    figure("four_queue_refill_permille", window_permille());
+    $display("NOTE %0d releases in %0d cycles with exactly four eligible queues while they refill", window_releases,
+             window_cycles);
+    if (window_cycles < 500)
+      error($sformatf("only %0d cycles with exactly four eligible queues while they refill", window_cycles));
+    else if (window_permille() < 1000)
+      error($sformatf("%0d releases in %0d cycles with exactly four eligible queues while they refill",
+                      window_releases, window_cycles));
+    wait_drained(2000);
     reg_write(12'h000, 1);
     free_queues();
   endtask
