@@ -15,8 +15,8 @@ period.
 ## Targets and results
 
 Bench figures come from `signoff run signoff/dci.toml --only bench,mutants,coverage` on commit 2b85952.
-The release rate with exactly four ready queues comes from `signoff run signoff/dci.toml --only
-lock,design,bench` on commit 640c422, which adds that window to the bench and leaves the RTL of 2b85952
+The release rates with exactly four ready queues come from `signoff run signoff/dci.toml --only
+lock,design,bench` on commit 45d6b32, which adds those windows to the bench and leaves the RTL of 2b85952
 unchanged.
 Layout figures come from run r03 (RTL 2b85952, flow efd7253), at the SS corner with placement-estimated
 parasitics and ideal clocks. Timing through the SRAM macros rests on their typical-only views with a 10%
@@ -25,7 +25,7 @@ derate, so those figures are estimates.
 | target | limit | measured | source |
 |---|---|---|---|
 | release rate, four or more ready queues | 1000 per mille | 1000 | bench `workload` |
-| release rate, exactly four ready queues | 1000 per mille | 1000 | bench `workload` |
+| release rate, exactly four ready queues | 1000 per mille | 1000 with all data landed, 1000 while the queues refill | bench `workload` |
 | release latency, return to `desc_valid` | at most 10 cycles | 7 | bench `latency` |
 | burst at two descriptors a beat, one bank | 4·WRQ_DEPTH = 8 beats | 9 | bench `burst` |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff `mutants` |
