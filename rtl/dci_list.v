@@ -50,7 +50,9 @@ module dci_list (
     reg          w2_valid;
     reg  [8:0]   w2_queue;
     reg  [9:0]   w3_slot;
-    reg          w3_next_valid;
+    reg  [31:0]  w3_group;
+    reg  [31:0]  w3_member;
+    wire         w3_next_valid;
     reg  [1:0]   w2_field;
     reg          w2_sel;
     reg  [9:0]   w2_new;
@@ -360,9 +362,14 @@ module dci_list (
     reg  [9:0]   forward_data [0:1];
 
     // link writes of this cycle are not seen by the read, so they are kept for a compare in W3
+    // The head is predecoded into two halves here and its has-next bit is read in W3, so the
+    // head table read meets no 1,024-way lookup.
     always @(posedge clk) begin
         w3_slot <= head_slot;
-        w3_next_valid <= next_valid[head_slot];
+        for (integer line = 0; line < 32; line = line + 1) begin
+            w3_group[line] <= (head_slot[9:5] == line[4:0]);
+            w3_member[line] <= (head_slot[4:0] == line[4:0]);
+        end
         forward_wen <= link_wen;
         forward_slot[0] <= link_slot[0];
         forward_slot[1] <= link_slot[1];
@@ -370,7 +377,17 @@ module dci_list (
         forward_data[1] <= link_data[1];
     end
 
-    // release stage W3: next slot with forward
+    // release stage W3: has-next lookup, next slot with forward
+    reg  [31:0] group_next;
+
+    always @(*) begin
+        for (integer group = 0; group < 32; group = group + 1) begin
+            group_next[group] = |(w3_member & next_valid[32*group +: 32]);
+        end
+    end
+
+    assign w3_next_valid = |(w3_group & group_next);
+
     wire [63:0] link_word = w3_slot[0] ? link1_rdata : link0_rdata;
     wire [9:0]  link_field = link_word[16*w3_slot[2:1] +: 10];
     wire        forward_hit = forward_wen[w3_slot[0]] && (forward_slot[w3_slot[0]] == w3_slot);
