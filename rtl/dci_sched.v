@@ -118,6 +118,7 @@ module dci_sched (
     // non-empty as well.
     wire [511:0] release_row;
     wire [511:0] new_head_row;
+    wire [511:0] head_landed_row;
     wire [511:0] level_row;
     wire [511:0] wake_row [0:3];
 
@@ -131,6 +132,19 @@ module dci_sched (
         .enable (new_head_valid),
         .index  (new_head_queue),
         .onehot (new_head_row)
+    );
+
+    // head-landed result of the previous cycle's W3
+    reg  [8:0]   head_landed_queue;
+
+    always @(posedge clk) begin
+        head_landed_queue <= release_queue;
+    end
+
+    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_head_landed_decode (
+        .enable (head_landed),
+        .index  (head_landed_queue),
+        .onehot (head_landed_row)
     );
 
     dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_level_decode (
@@ -165,7 +179,7 @@ module dci_sched (
             always @(posedge clk) begin
                 if (reset) begin
                     landed[queue] <= 1'b0;
-                end else if (wake_hit || (release_hit && head_landed)) begin
+                end else if (wake_hit || head_landed_row[queue]) begin
                     landed[queue] <= 1'b1;
                 end else if (release_hit || new_head_row[queue]) begin
                     landed[queue] <= 1'b0;
@@ -220,7 +234,9 @@ module dci_sched (
     endgenerate
 
     // W0: ready arbitration
-    wire [511:0] ready = landed & ~armed & ~busy;
+    // The head-landed result of a W3 is set one cycle after W3 and forwarded here in that
+    // cycle, so a queue can still be picked every fourth cycle.
+    wire [511:0] ready = (landed | head_landed_row) & ~armed & ~busy;
 
     dci_round_robin u_arbiter (
         .request      (ready),

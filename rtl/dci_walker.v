@@ -107,8 +107,7 @@ module dci_walker (
 
     // W3: release, landed check of the next slot
     // The bank write of the previous cycle has not reached the landed bits yet, so it is
-    // compared here. A write in this cycle finds the awaited bit set by this W3 and wakes the
-    // queue one cycle later.
+    // compared here. A write in this cycle is matched in W4 and wakes the queue one cycle later.
     assign release_valid = w3_valid;
     assign release_queue = w3_queue;
     assign free_valid = w3_valid;
@@ -145,17 +144,40 @@ module dci_walker (
     wire read_landed = |(read_group & group_landed);
     wire next_landed = (next_forwarded ? landed[next_forward] : read_landed) || (|next_written);
 
-    assign head_landed = has_next && next_landed;
+    // W4: head-landed and awaited updates
+    // The result of the landed check is registered before it reaches the 512 queue rows and the
+    // awaited decode, so the link read ends at one flop. The scheduler forwards the registered
+    // result to its ready vector, so the queue is still ready in the cycle after its W3.
+    reg          w4_valid;
+    reg  [9:0]   w4_next;
+    reg          w4_landed;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            w4_valid <= 1'b0;
+        end else begin
+            w4_valid <= w3_valid && has_next;
+        end
+        w4_next <= next_slot;
+        w4_landed <= next_landed;
+    end
+
+    assign head_landed = w4_valid && w4_landed;
 
     // The new head is marked awaited whether or not it has landed, to keep the landed lookup
     // off the awaited bits. A landed slot is not written again before it is freed, and the
     // free clears the mark.
-    wire set_awaited = w3_valid && has_next;
+    wire set_awaited = w4_valid;
 
     // wake-ups
+    // A bank write in W3's cycle reaches the registered write in W4, before the awaited mark
+    // of W4 is set, so it is matched against the new head directly.
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : wake
-            assign wake_valid[bank] = retired[bank] && awaited[{retired_address[8*bank +: 8], bank[1:0]}];
+            wire [9:0] written_slot = {retired_address[8*bank +: 8], bank[1:0]};
+            wire       next_match = set_awaited && (w4_next == written_slot);
+
+            assign wake_valid[bank] = retired[bank] && (awaited[written_slot] || next_match);
             assign wake_queue[9*bank +: 9] = retired_queue[9*bank +: 9];
         end
     endgenerate
@@ -202,7 +224,7 @@ module dci_walker (
 
     dci_decode u_next_decode (
         .enable (set_awaited),
-        .index  (next_slot),
+        .index  (w4_next),
         .onehot (next_awaited)
     );
 
