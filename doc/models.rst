@@ -115,6 +115,15 @@ walker registers every bank write and updates the slot bits from that copy, so a
 cycle after its macro write, and W3's compare with the same cycle's bank writes is a compare with the registered writes.
 The model lets a slot land in any cycle after its A1, so it covers that delay unchanged.
 
+Two later changes of the walker are not in the model, which has not been run since them. W3 reads the has-next bit
+of its head from the per-slot bits, which already hold the link writes of W2's cycle, where the model samples it in
+W2 and forwards it from those writes. W3 registers the result of its landed check and the next slot, and the
+head-landed bit and the awaited mark are set from those registers one cycle later. The scheduler forwards that
+head-landed set into W0's ready vector, and a bank write in W3's own cycle is caught by comparing the next registered
+write with the registered next slot instead of by the awaited mark. The model still does both in W3, so it does not
+cover the forward into the ready vector or that compare. The testbench runs ``+test=list`` and ``+test=latency``
+cover both.
+
 Variants
 --------
 

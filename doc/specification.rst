@@ -254,18 +254,25 @@ W1
 
 W2
    selects the head ``h``, reads the bank of ``h`` and ``link[h]``, and
-   samples ``has_next[h]``. The register file returns the word as it was
-   before a write in the same cycle, so an A1 that writes ``link[h]`` in this
-   cycle is registered and compared in W3.
+   registers ``h`` with both halves of it decoded. The register file returns
+   the word as it was before a write in the same cycle, so an A1 that writes
+   ``link[h]`` in this cycle is registered and compared in W3.
 
 W3
+   reads ``has_next[h]``, which already holds the link writes of W2's cycle,
    puts the descriptor into the output register or the skid, sets the free bit
    of ``h`` and clears its landed bit. When ``h`` has a next slot, W3 writes it
-   into the head table, sets its awaited bit and checks whether it has landed.
-   It sets the head-landed bit of ``q`` if so, and otherwise clears it. When
-   ``h`` has no next slot, W3 clears the non-empty and head-landed bits of
-   ``q``. In both cases W3 clears ``head_sel[q]`` and the busy bit and
-   reschedules ``q`` as described under `Pacing and scheduling`_.
+   into the head table and checks whether it has landed. W3 clears the
+   head-landed bit of ``q`` in either case, and when ``h`` has no next slot it
+   also clears the non-empty bit. W3 clears ``head_sel[q]`` and the busy bit
+   and reschedules ``q`` as described under `Pacing and scheduling`_.
+
+W3 registers the next slot and the result of its landed check, and both take
+effect in the following cycle. When the next slot has landed, the head-landed
+bit of ``q`` is set, and the ready vector of W0 sees that set in the same
+cycle, so the queue can be picked in the cycle after its W3 as before. The
+next slot is marked awaited in the same cycle. This keeps the register file
+read of W3 off the 512 head-landed bits and the 1,024 awaited bits.
 
 The awaited bit is set whether or not the slot has landed, to keep the
 1,024-way landed lookup off the 1,024 awaited bits. The extra mark does no
@@ -353,12 +360,12 @@ Bank write        Outcome                                        Ready from
 ``b = w - 1``     W3 finds the registered write and sets the     ``w + 1``
                   head-landed bit. The write is not counted as
                   a wake-up.
-``b = w``         W3 sets the awaited bit of ``s``, the          ``w + 2``
-                  registered write finds it in ``w + 1`` and
-                  wakes the queue, and the write is counted in
+``b = w``         The registered write in ``w + 1`` matches      ``w + 2``
+                  the next slot registered by W3 and wakes the
+                  queue, and the write is counted in
                   ``WAKEUP_COUNT``.
-``b >= w + 1``    The awaited bit wakes the queue one cycle      ``b + 2``
-                  after the write.
+``b >= w + 1``    The awaited bit, set in ``w + 1``, wakes the   ``b + 2``
+                  queue one cycle after the write.
 ================  =============================================  ===========
 
 A head that lands in or around the cycle of the check is therefore never
@@ -372,10 +379,11 @@ runs in cycle ``a``.
 ``a - w``  Outcome
 =========  ==================================================================
 -2         A1 writes ``link[h]`` and sets ``has_next[h]``, W2 in ``w - 1``
-           reads both, and W3 makes the appended slot the new head.
--1         A1 writes ``link[h]`` in W2's cycle. W3 takes the has-next bit
-           and the link from the registered write, and makes the appended
-           slot the new head.
+           reads the link, W3 reads the has-next bit, and W3 makes the
+           appended slot the new head.
+-1         A1 writes ``link[h]`` in W2's cycle. W3 reads the has-next bit,
+           which A1 has set, takes the link from the registered write, and
+           makes the appended slot the new head.
 0          A1 sees the emptying W3 of the same cycle, writes no link into
            ``h`` and makes a new head in ``head_new``. Its set of
            ``head_sel`` and of the non-empty bit wins over W3's clear.
@@ -691,9 +699,12 @@ one cycle of 1.25 ns at the SS corner.
   from the typical-only view of the register file and is an estimate. The
   ring order and the choice of link macro come from the tail parity flops and
   stay off this path.
-* The walker's head selection into the bank and link read addresses.
+* The walker's head selection into the bank and link read addresses and the
+  predecoded head register. The has-next lookup follows in W3 from that
+  register, so no register file read meets a 1,024-way lookup in W2.
 * W3's landed check, from the link read through the landed lookup and the
-  compare with the registered bank writes into the 512 head-landed bits.
+  compare with the registered bank writes into one flop. The head-landed and
+  awaited bits are set from that flop one cycle later.
 * The retire selection and multiplexer over the pool into each bank. The
   bank write is registered in the walker before it reaches the landed,
   awaited and head-landed bits and the wake-up count, so the retire
