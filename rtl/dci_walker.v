@@ -67,15 +67,6 @@ module dci_walker (
         w2_queue <= pick_queue;
     end
 
-    // W2: bank read, the walker always wins the bank port
-    generate
-        for (bank = 0; bank < 4; bank = bank + 1) begin : read_select
-            assign bank_read[bank] = w2_valid && (head_slot[1:0] == bank);
-        end
-    endgenerate
-
-    assign bank_read_address = head_slot[9:2];
-
     reg          w3_valid;
     reg  [8:0]   w3_queue;
     reg  [9:0]   w3_slot;
@@ -89,6 +80,17 @@ module dci_walker (
         w3_queue <= w2_queue;
         w3_slot <= head_slot;
     end
+
+    // W3: bank read, the walker always wins the bank port
+    // The read is issued from the registered head, so the head table read reaches only the link
+    // tables and the bank port arbitration of the return path starts from flops.
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : read_select
+            assign bank_read[bank] = w3_valid && (w3_slot[1:0] == bank);
+        end
+    endgenerate
+
+    assign bank_read_address = w3_slot[9:2];
 
     // retire result, registered before the landed and awaited updates
     reg  [3:0]  retired;
@@ -144,30 +146,37 @@ module dci_walker (
     wire read_landed = |(read_group & group_landed);
     wire next_landed = (next_forwarded ? landed[next_forward] : read_landed) || (|next_written);
 
-    // W4: head-landed and awaited updates
+    // W4: descriptor, head-landed and awaited updates
     // The result of the landed check is registered before it reaches the 512 queue rows and the
     // awaited decode, so the link read ends at one flop. The scheduler forwards the registered
     // result to its ready vector, so the queue is still ready in the cycle after its W3.
     reg          w4_valid;
+    reg  [8:0]   w4_queue;
+    reg  [1:0]   w4_bank;
+    reg          w4_has_next;
     reg  [9:0]   w4_next;
     reg          w4_landed;
 
     always @(posedge clk) begin
         if (reset) begin
             w4_valid <= 1'b0;
+            w4_has_next <= 1'b0;
         end else begin
-            w4_valid <= w3_valid && has_next;
+            w4_valid <= w3_valid;
+            w4_has_next <= w3_valid && has_next;
         end
+        w4_queue <= w3_queue;
+        w4_bank <= w3_slot[1:0];
         w4_next <= next_slot;
         w4_landed <= next_landed;
     end
 
-    assign head_landed = w4_valid && w4_landed;
+    assign head_landed = w4_has_next && w4_landed;
 
     // The new head is marked awaited whether or not it has landed, to keep the landed lookup
     // off the awaited bits. A landed slot is not written again before it is freed, and the
     // free clears the mark.
-    wire set_awaited = w4_valid;
+    wire set_awaited = w4_has_next;
 
     // wake-ups
     // A bank write in W3's cycle reaches the registered write in W4, before the awaited mark
@@ -258,39 +267,42 @@ module dci_walker (
     end
 
     // output skid
-    // desc_ready is registered and W1 to W3 cannot stall, so W0 picks only while the free
-    // entries (output register and four behind it) outnumber the descriptors in flight.
+    // desc_ready is registered and W1 to W4 cannot stall, so W0 picks only while the free
+    // entries (output register and five behind it) outnumber the descriptors in flight.
     reg  [2:0]   skid_count;
-    reg  [1:0]   skid_read;
-    reg  [1:0]   skid_write;
-    wire [136:0] skid_entry [0:3];
+    reg  [2:0]   skid_read;
+    reg  [2:0]   skid_write;
+    wire [136:0] skid_entry [0:4];
 
     wire [2:0]   held = skid_count + {2'd0, desc_valid};
-    wire [2:0]   in_flight = {2'd0, pick_valid} + {2'd0, w2_valid} + {2'd0, w3_valid};
+    wire [2:0]   in_flight = {2'd0, pick_valid} + {2'd0, w2_valid} + {2'd0, w3_valid} + {2'd0, w4_valid};
 
-    assign pick_enable = (3'd5 - held) > in_flight;
+    assign pick_enable = (3'd6 - held) > in_flight;
 
-    wire [1:0]   w3_bank = w3_slot[1:0];
-    wire [136:0] w3_descriptor = {w3_queue, bank_read_data[128*w3_bank +: 128]};
+    wire [136:0] w4_descriptor = {w4_queue, bank_read_data[128*w4_bank +: 128]};
     wire         output_load = !desc_valid || desc_ready;
     wire         skid_pop = output_load && (skid_count != 3'd0);
-    wire         skid_push = w3_valid && !(output_load && (skid_count == 3'd0));
-    wire [136:0] output_next = (skid_count != 3'd0) ? skid_entry[skid_read] : w3_descriptor;
+    wire         skid_push = w4_valid && !(output_load && (skid_count == 3'd0));
+    wire [136:0] output_next = (skid_count != 3'd0) ? skid_entry[skid_read] : w4_descriptor;
 
     always @(posedge clk) begin
         if (reset) begin
             skid_count <= 3'd0;
-            skid_read <= 2'd0;
-            skid_write <= 2'd0;
+            skid_read <= 3'd0;
+            skid_write <= 3'd0;
         end else begin
             skid_count <= skid_count + {2'd0, skid_push} - {2'd0, skid_pop};
-            skid_read <= skid_read + {1'b0, skid_pop};
-            skid_write <= skid_write + {1'b0, skid_push};
+            if (skid_pop) begin
+                skid_read <= (skid_read == 3'd4) ? 3'd0 : skid_read + 3'd1;
+            end
+            if (skid_push) begin
+                skid_write <= (skid_write == 3'd4) ? 3'd0 : skid_write + 3'd1;
+            end
         end
     end
 
     generate
-        for (entry = 0; entry < 4; entry = entry + 1) begin : skid
+        for (entry = 0; entry < 5; entry = entry + 1) begin : skid
             wire         entry_clk;
             reg  [136:0] value;
 
@@ -302,7 +314,7 @@ module dci_walker (
             );
 
             always @(posedge entry_clk) begin
-                value <= w3_descriptor;
+                value <= w4_descriptor;
             end
 
             assign skid_entry[entry] = value;
@@ -329,7 +341,7 @@ module dci_walker (
         if (reset_early || reset) begin
             desc_valid <= 1'b0;
         end else if (output_load) begin
-            desc_valid <= (skid_count != 3'd0) || w3_valid;
+            desc_valid <= (skid_count != 3'd0) || w4_valid;
         end
     end
 
