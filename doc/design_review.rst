@@ -30,8 +30,9 @@ Coverage that has not been run yet is marked so.
        ``desc_ready`` leaves five descriptors to hold against a skid of
        three. Gating W0 on occupancy alone gave three releases in five cycles.
      - high
-     - Skid of five entries, and W0 picks only while free entries outnumber
-       the descriptors in W1 to W3.
+     - A skid that holds every descriptor in flight, six entries with the
+       output register since the bank read moved to W3, and W0 picks only
+       while free entries outnumber the descriptors in W1 to W4.
      - ``+test=backpressure`` (``recovery_permille``)
    * - R3
      - A return of slot 422 in the cycle of W3's landed check of that slot

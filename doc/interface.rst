@@ -238,9 +238,9 @@ queue is due. The order between queues follows a round-robin arbiter that
 starts after the queue picked last, and is not specified further.
 
 Every descriptor has a release cycle, in which the block frees its slot and
-reschedules its queue. ``desc_valid`` can show the descriptor from the next
-cycle on. While ``desc_ready`` stays high, the descriptor is transferred in
-exactly that next cycle.
+reschedules its queue. ``desc_valid`` can show the descriptor from the second
+cycle after it on. While ``desc_ready`` stays high, the descriptor is
+transferred in exactly that second cycle.
 
 The following figures hold with ``desc_ready`` high.
 
@@ -248,7 +248,7 @@ Latency
    Count as edge 0 the clock edge at which the return port registers take the
    beat that completes the head of a due queue. Without other ready queues or
    pending returns to the same bank, ``desc_valid`` rises with that descriptor
-   after edge 7, and never later than after edge 10.
+   after edge 8, and never later than after edge 10.
 
 Release rate
    With four or more queues ready without a break, one descriptor is

@@ -241,48 +241,53 @@ queue is picked at most once in four cycles.
 Release walker
 --------------
 
-``dci_walker`` has four stages, none of which can stall after W0.
+``dci_walker`` has five stages, none of which can stall after W0.
 
 W0
    picks a ready queue ``q`` in the scheduler and registers it. It picks only
    while the output skid has more free entries than there are descriptors in
-   W1 to W3.
+   W1 to W4.
 
 W1
    reads ``head[q]`` from the head table and ``head_new[q]`` and
    ``head_sel[q]`` from the flop array.
 
 W2
-   selects the head ``h``, reads the bank of ``h`` and ``link[h]``, and
-   registers ``h`` with both halves of it decoded. The register file returns
-   the word as it was before a write in the same cycle, so an A1 that writes
-   ``link[h]`` in this cycle is registered and compared in W3.
+   selects the head ``h``, reads ``link[h]``, and registers ``h`` with both
+   halves of it decoded. The register file returns the word as it was before
+   a write in the same cycle, so an A1 that writes ``link[h]`` in this cycle
+   is registered and compared in W3.
 
 W3
-   reads ``has_next[h]``, which already holds the link writes of W2's cycle,
-   puts the descriptor into the output register or the skid, sets the free bit
-   of ``h`` and clears its landed bit. When ``h`` has a next slot, W3 writes it
-   into the head table and checks whether it has landed. W3 clears the
-   head-landed bit of ``q`` in either case, and when ``h`` has no next slot it
-   also clears the non-empty bit. W3 clears ``head_sel[q]`` and the busy bit
-   and reschedules ``q`` as described under `Pacing and scheduling`_.
+   reads the bank of ``h`` and ``has_next[h]``, which already holds the link
+   writes of W2's cycle. It sets the free bit of ``h`` and clears its landed
+   bit. When ``h`` has a next slot, W3 writes it into the head table and
+   checks whether it has landed. W3 clears the head-landed bit of ``q`` in
+   either case, and when ``h`` has no next slot it also clears the non-empty
+   bit. W3 clears ``head_sel[q]`` and the busy bit and reschedules ``q`` as
+   described under `Pacing and scheduling`_. W3 is the release cycle.
 
-W3 registers the next slot and the result of its landed check, and both take
-effect in the following cycle. When the next slot has landed, the head-landed
-bit of ``q`` is set, and the ready vector of W0 sees that set in the same
-cycle, so the queue can be picked in the cycle after its W3 as before. The
-next slot is marked awaited in the same cycle. This keeps the register file
-read of W3 off the 512 head-landed bits and the 1,024 awaited bits.
+W4
+   puts the descriptor into the output register or the skid. When the next
+   slot has landed, W4 sets the head-landed bit of ``q``, and it marks the
+   next slot awaited.
+
+W3 registers the next slot and the result of its landed check for W4, so that
+the register file read of W3 reaches neither the 512 head-landed bits nor the
+1,024 awaited bits. The ready vector of W0 sees the head-landed set of W4 in
+the same cycle, so the queue can be picked in the cycle after its W3. The bank
+is read from the registered head in W3, so that the head table read of W2
+reaches only the link tables and the bank port arbitration starts from flops.
 
 The awaited bit is set whether or not the slot has landed, to keep the
 1,024-way landed lookup off the 1,024 awaited bits. The extra mark does no
 harm, because a landed slot is not written again before its release clears the
 bit, so it never matches a bank write and is never counted.
 
-The output skid holds five descriptors, four entries behind the output
+The output skid holds six descriptors, five entries behind the output
 register that drives ``desc_valid``, ``desc_queue`` and ``desc_data``. The
 output register loads in every cycle in which it is empty or
-``desc_ready`` is high, from the oldest skid entry or else from W3. The skid
+``desc_ready`` is high, from the oldest skid entry or else from W4. The skid
 count that W0 uses is registered, so W0 sees a transfer one cycle after it
 happens. The depth is derived under `Sizes and margins`_.
 
@@ -341,10 +346,10 @@ Cycle  Stage               Action
                            head-landed bit of the queue.
 3      W0                  The queue is picked.
 4      W1                  Head table and head flop array are read.
-5      W2                  Bank read and link read of the head.
-6      W3                  Descriptor into the output register, head update,
-                           slot free, reschedule.
-7      output              ``desc_valid`` is high with the descriptor.
+5      W2                  Link read of the head.
+6      W3                  Bank read, head update, slot free, reschedule.
+7      W4                  Descriptor into the output register.
+8      output              ``desc_valid`` is high with the descriptor.
 =====  ==================  ====================================================
 
 A bank write of slot ``s`` in cycle ``b`` meets W3's check of ``s`` as the
@@ -539,15 +544,15 @@ Write-queue pool and credits
    well inside ``C``.
 
 Output skid
-   W1 to W3 can't stall, and W0 decides from the registered skid count, which
+   W1 to W4 can't stall, and W0 decides from the registered skid count, which
    shows a transfer one cycle after it happens. In the cycle in which
-   ``desc_ready`` falls, the output register holds one descriptor, W1 to W3
-   hold three, and W0 picks a fourth on the count of the previous cycle. W3
+   ``desc_ready`` falls, the output register holds one descriptor, W1 to W4
+   hold four, and W0 picks a fifth on the count of the previous cycle. W4
    pushes one of them into the skid in that cycle, so from the next cycle W0
-   sees two held and three in flight and stops. All five must be held, so the
-   skid has five entries, the output register included. While ``desc_ready``
-   is high, the count shows one descriptor held and three in W1 to W3, so four
-   free entries outnumber three and W0 picks every cycle.
+   sees two held and four in flight and stops. All six must be held, so the
+   skid has six entries, the output register included. While ``desc_ready``
+   is high, the count shows one descriptor held and four in W1 to W4, so five
+   free entries outnumber four and W0 picks every cycle.
 
 Head flop array
    512 entries of 10 bits plus 512 select bits, 5,632 flops. W1 reads one
@@ -557,10 +562,10 @@ Head flop array
 Release latency
    A beat held in the port registers in cycle 0 that completes the head of a
    due queue takes one cycle to its bank write and one more to the registered
-   write that wakes the queue. The four walker stages and the output register
+   write that wakes the queue. The five walker stages and the output register
    follow, so without contention the descriptor is on ``desc_valid`` in cycle
-   7, as under `Pipelines cycle by cycle`_. The bound of 10 cycles leaves a
-   margin of three.
+   8, as under `Pipelines cycle by cycle`_. The bound of 10 cycles leaves a
+   margin of two.
 
 Release rate
    A queue is excluded from W0 while it is in W1 to W3, so one queue releases at

@@ -22,7 +22,7 @@ derate, so those figures are estimates.
 | target | limit | measured | source |
 |---|---|---|---|
 | release rate, four or more ready queues | 1000 per mille | 1000 | bench `workload` |
-| release latency, return to `desc_valid` | at most 10 cycles | 7 | bench `latency` |
+| release latency, return to `desc_valid` | at most 10 cycles | 8 | bench `latency` |
 | burst at two descriptors a beat, one bank | 4·WRQ_DEPTH = 8 beats | 9 | bench `burst` |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff `coverage` |
