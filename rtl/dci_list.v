@@ -39,6 +39,7 @@ module dci_list (
     reg  [511:0]  nonempty;
     reg  [511:0]  tail_odd;
     reg  [511:0]  head_sel;
+    reg  [511:0]  head_linked;
     wire [5119:0] head_new;
     reg  [1023:0] next_valid;
 
@@ -50,12 +51,11 @@ module dci_list (
     reg          w2_valid;
     reg  [8:0]   w2_queue;
     reg  [9:0]   w3_slot;
-    reg  [31:0]  w3_group;
-    reg  [31:0]  w3_member;
-    wire         w3_next_valid;
+    reg          w3_linked;
     reg  [1:0]   w2_field;
     reg          w2_sel;
     reg  [9:0]   w2_new;
+    reg          w2_linked;
 
     // append stage A0: tail and non-empty reads
     reg          a1_valid;
@@ -123,7 +123,7 @@ module dci_list (
     // the queue. A release that empties the queue now or one cycle earlier leaves the tail and
     // non-empty reads stale, so the append starts a new list. The link forward of W3 can only hit
     // when the previous append went to the same queue, so it is left out of the emptied check.
-    wire        emptied_now = release_valid && !w3_next_valid && a1_release_same;
+    wire        emptied_now = release_valid && !w3_linked && a1_release_same;
     wire [9:0]  tail_field = tail_rdata[16*a1_queue[1:0] +: 10];
     wire [9:0]  tail = a1_forward ? last_tail : tail_field;
     wire        queue_nonempty = a1_forward || (a1_nonempty && !a1_emptied && !emptied_now);
@@ -279,6 +279,36 @@ module dci_list (
         .onehot (head_write_row)
     );
 
+    // head has-next bit of each queue
+    // The bit stands for has_next of the queue's head, so W1 reads it by queue beside head_sel and
+    // no register file read meets the 1,024 has-next bits. An append leaves a head with a next
+    // slot unless it starts a queue with a single slot. After a release that leaves a next slot,
+    // the bit of the new head is looked up one cycle after W3 from registered values, and an
+    // append in that cycle wins, because it links the new head itself.
+    wire         append_linked = queue_nonempty || a1_pair;
+    reg          relink_valid;
+    reg  [8:0]   relink_queue;
+    reg  [9:0]   relink_slot;
+    wire [511:0] relink_row;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            relink_valid <= 1'b0;
+        end else begin
+            relink_valid <= release_valid && has_next;
+        end
+        relink_queue <= release_queue;
+        relink_slot <= next_slot;
+    end
+
+    wire relink_value = next_valid[relink_slot];
+
+    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_relink_decode (
+        .enable (relink_valid),
+        .index  (relink_queue),
+        .onehot (relink_row)
+    );
+
     genvar queue;
     generate
         for (queue = 0; queue < 512; queue = queue + 1) begin : queue_state
@@ -300,6 +330,16 @@ module dci_list (
             always @(posedge clk) begin
                 if (append_hit) begin
                     tail_odd[queue] <= last[0];
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    head_linked[queue] <= 1'b0;
+                end else if (append_hit) begin
+                    head_linked[queue] <= append_linked;
+                end else if (relink_row[queue]) begin
+                    head_linked[queue] <= relink_value;
                 end
             end
 
@@ -329,6 +369,10 @@ module dci_list (
     endgenerate
 
     // release stage W1: head read
+    // An append to the queue in W1's or W2's cycle is not yet in the head has-next bit.
+    wire w1_append_same = a1_valid && (a1_queue == head_read_queue);
+    wire w2_append_same = a1_valid && (a1_queue == w2_queue);
+
     always @(posedge clk) begin
         if (reset) begin
             w2_valid <= 1'b0;
@@ -339,6 +383,7 @@ module dci_list (
         w2_field <= head_read_queue[1:0];
         w2_sel <= head_sel[head_read_queue];
         w2_new <= head_new[10*head_read_queue +: 10];
+        w2_linked <= w1_append_same ? append_linked : head_linked[head_read_queue];
     end
 
     dci_rf_128x64 u_head (
@@ -362,14 +407,9 @@ module dci_list (
     reg  [9:0]   forward_data [0:1];
 
     // link writes of this cycle are not seen by the read, so they are kept for a compare in W3
-    // The head is predecoded into two halves here and its has-next bit is read in W3, so the
-    // head table read meets no 1,024-way lookup.
     always @(posedge clk) begin
         w3_slot <= head_slot;
-        for (integer line = 0; line < 32; line = line + 1) begin
-            w3_group[line] <= (head_slot[9:5] == line[4:0]);
-            w3_member[line] <= (head_slot[4:0] == line[4:0]);
-        end
+        w3_linked <= w2_append_same ? append_linked : w2_linked;
         forward_wen <= link_wen;
         forward_slot[0] <= link_slot[0];
         forward_slot[1] <= link_slot[1];
@@ -377,17 +417,7 @@ module dci_list (
         forward_data[1] <= link_data[1];
     end
 
-    // release stage W3: has-next lookup, next slot with forward
-    reg  [31:0] group_next;
-
-    always @(*) begin
-        for (integer group = 0; group < 32; group = group + 1) begin
-            group_next[group] = |(w3_member & next_valid[32*group +: 32]);
-        end
-    end
-
-    assign w3_next_valid = |(w3_group & group_next);
-
+    // release stage W3: next slot with forward
     wire [63:0] link_word = w3_slot[0] ? link1_rdata : link0_rdata;
     wire [9:0]  link_field = link_word[16*w3_slot[2:1] +: 10];
     wire        forward_hit = forward_wen[w3_slot[0]] && (forward_slot[w3_slot[0]] == w3_slot);
@@ -396,7 +426,7 @@ module dci_list (
     assign next_forward = forward_data[w3_slot[0]];
     assign next_forwarded = forward_hit;
     assign next_slot = forward_hit ? next_forward : link_field;
-    assign has_next = w3_next_valid || forward_hit;
+    assign has_next = w3_linked;
 
     // slot has-next bits
     wire [1023:0] tail_linked;
