@@ -115,14 +115,17 @@ walker registers every bank write and updates the slot bits from that copy, so a
 cycle after its macro write, and W3's compare with the same cycle's bank writes is a compare with the registered writes.
 The model lets a slot land in any cycle after its A1, so it covers that delay unchanged.
 
-Two later changes of the walker are not in the model, which has not been run since them. W3 reads the has-next bit
-of its head from the per-slot bits, which already hold the link writes of W2's cycle, where the model samples it in
-W2 and forwards it from those writes. W3 registers the result of its landed check and the next slot, and the
-head-landed bit and the awaited mark are set from those registers one cycle later. The scheduler forwards that
-head-landed set into W0's ready vector, and a bank write in W3's own cycle is caught by comparing the next registered
-write with the registered next slot instead of by the awaited mark. The model still does both in W3, so it does not
-cover the forward into the ready vector or that compare. The testbench runs ``+test=list`` and ``+test=latency``
-cover both.
+Three later changes of the walker are not in the model, which has not been run since them. The has-next bit of a
+queue's head is kept per queue (``head_linked``) and read in W1, with forwards from an A1 to the same queue in W1's
+and W2's cycles, where the model samples the per-slot bit in W2. W3 registers the result of its landed check and the
+next slot, and the head-landed bit, the awaited mark and ``head_linked`` are set from those registers one cycle later,
+with the scheduler forwarding the head-landed set into W0's ready vector and an A1 of that cycle winning on
+``head_linked``. A bank write in W3's own cycle is caught by comparing the next registered write with the registered
+next slot instead of by the awaited mark. The bank read moved from W2 to W3, which the model does not describe. The
+model does not cover the per-queue bit, its forwards, the ready forward or that compare. The testbench runs
+``+test=list``, ``+test=latency`` and ``+test=order`` fail when any of the forwards, the compare or the priority of A1
+is removed, but none of them fails without the ready forward, because every run with four or more ready queues has
+more than four.
 
 Variants
 --------

@@ -58,9 +58,11 @@ table and four flops: free, landed, has-next and awaited. Freeing a slot sets
 its free bit and clears the other three.
 
 Every queue has a head and a tail pointer and the following flops: non-empty,
-tail parity, head-landed, armed with a 5-bit due slot, busy, the head select
-bit ``head_sel``, and a 4-bit ring level. The tail pointers live in the tail
-table, and the tail parity flop holds bit 0 of the tail pointer.
+tail parity, head-landed, head has-next, armed with a 5-bit due slot, busy,
+the head select bit ``head_sel``, and a 4-bit ring level. The tail pointers
+live in the tail table, and the tail parity flop holds bit 0 of the tail
+pointer. The head has-next bit ``head_linked`` copies the has-next bit of the
+queue's head slot, so the walker reads it by queue.
 The head pointer lives in the head table, or in the head flop array while
 ``head_sel`` is set. A queue is due while it is not armed, and busy while it is
 in W1 to W3.
@@ -123,8 +125,9 @@ A1
    decides the queue's state, orders the slots, writes the links, the new
    tail and the tail parity flop, sets the has-next bit of the old tail and
    sets the non-empty bit. The has-next bit of the first slot of a pair is
-   set one cycle later, because no release can reach a slot that new. An
-   append to an empty queue writes no link into the old tail. It sets
+   set one cycle later, because no release can reach a slot that new. A1
+   sets ``head_linked[q]``, except that a single for an empty queue clears
+   it. An append to an empty queue writes no link into the old tail. It sets
    ``head_sel[q]`` and clears the head-landed bit of ``q``, and in the next
    cycle the first slot is written into ``head_new[q]`` and its awaited bit
    is set.
@@ -249,18 +252,18 @@ W0
    W1 to W4.
 
 W1
-   reads ``head[q]`` from the head table and ``head_new[q]`` and
-   ``head_sel[q]`` from the flop array.
+   reads ``head[q]`` from the head table, ``head_new[q]`` and
+   ``head_sel[q]`` from the flop array, and ``head_linked[q]``.
 
 W2
-   selects the head ``h``, reads ``link[h]``, and registers ``h`` with both
-   halves of it decoded. The register file returns the word as it was before
-   a write in the same cycle, so an A1 that writes ``link[h]`` in this cycle
-   is registered and compared in W3.
+   selects the head ``h`` and reads ``link[h]``. The register file returns
+   the word as it was before a write in the same cycle, so an A1 that writes
+   ``link[h]`` in this cycle is registered and compared in W3.
 
 W3
-   reads the bank of ``h`` and ``has_next[h]``, which already holds the link
-   writes of W2's cycle. It sets the free bit of ``h`` and clears its landed
+   reads the bank of ``h``. It takes the has-next bit of ``h`` from
+   ``head_linked[q]``, set instead when an A1 appended to ``q`` in the cycle
+   of W1 or W2. It sets the free bit of ``h`` and clears its landed
    bit. When ``h`` has a next slot, W3 writes it into the head table and
    checks whether it has landed. W3 clears the head-landed bit of ``q`` in
    either case, and when ``h`` has no next slot it also clears the non-empty
@@ -268,13 +271,15 @@ W3
    described under `Pacing and scheduling`_. W3 is the release cycle.
 
 W4
-   puts the descriptor into the output register or the skid. When the next
-   slot has landed, W4 sets the head-landed bit of ``q``, and it marks the
-   next slot awaited.
+   puts the descriptor into the output register or the skid. When ``h`` had
+   a next slot, W4 marks it awaited, sets the head-landed bit of ``q`` if it
+   has landed, and loads ``head_linked[q]`` with the has-next bit of the next
+   slot. An A1 that appends to ``q`` in this cycle sets ``head_linked[q]``
+   and wins.
 
 W3 registers the next slot and the result of its landed check for W4, so that
 the register file read of W3 reaches neither the 512 head-landed bits nor the
-1,024 awaited bits. The ready vector of W0 sees the head-landed set of W4 in
+1,024 awaited bits, and the has-next lookup of W4 starts from a register. The ready vector of W0 sees the head-landed set of W4 in
 the same cycle, so the queue can be picked in the cycle after its W3. The bank
 is read from the registered head in W3, so that the head table read of W2
 reaches only the link tables and the bank port arbitration starts from flops.
@@ -436,9 +441,9 @@ The flop state is listed in the following table.
      - Flops
    * - per slot: free, landed, has-next, awaited
      - 4,096
-   * - per queue: non-empty, tail parity, head-landed, armed, busy, head
-       select, due slot (5), level (4)
-     - 7,680
+   * - per queue: non-empty, tail parity, head-landed, head has-next,
+       armed, busy, head select, due slot (5), level (4)
+     - 8,192
    * - head flop array
      - 5,120
    * - write-queue pool (14 entries at the default depth, each 147 bits and a
@@ -704,9 +709,9 @@ one cycle of 1.25 ns at the SS corner.
   from the typical-only view of the register file and is an estimate. The
   ring order and the choice of link macro come from the tail parity flops and
   stay off this path.
-* The walker's head selection into the bank and link read addresses and the
-  predecoded head register. The has-next lookup follows in W3 from that
-  register, so no register file read meets a 1,024-way lookup in W2.
+* The walker's head selection into the link read addresses. The bank read
+  and the has-next lookup start from registers one and two cycles later, so
+  no register file read meets a 1,024-way lookup.
 * W3's landed check, from the link read through the landed lookup and the
   compare with the registered bank writes into one flop. The head-landed and
   awaited bits are set from that flop one cycle later.
