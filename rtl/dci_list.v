@@ -51,6 +51,7 @@ module dci_list (
     reg          w2_valid;
     reg  [8:0]   w2_queue;
     reg  [9:0]   w3_slot;
+    reg  [9:0]   w3_link_slot;
     reg          w3_linked;
     reg  [1:0]   w2_field;
     reg          w2_sel;
@@ -298,7 +299,13 @@ module dci_list (
             relink_valid <= release_valid && has_next;
         end
         relink_queue <= release_queue;
-        relink_slot <= next_slot;
+    end
+
+    // loaded only for a release with a next slot, to stay apart from the walker's copy
+    always @(posedge clk) begin
+        if (release_valid && has_next) begin
+            relink_slot <= next_slot;
+        end
     end
 
     wire relink_value = next_valid[relink_slot];
@@ -380,10 +387,18 @@ module dci_list (
             w2_valid <= head_read_valid;
         end
         w2_queue <= head_read_queue;
-        w2_field <= head_read_queue[1:0];
         w2_sel <= head_sel[head_read_queue];
         w2_new <= head_new[10*head_read_queue +: 10];
         w2_linked <= w1_append_same ? append_linked : head_linked[head_read_queue];
+    end
+
+    // The field select and the link select below load only with a valid stage, so that
+    // synthesis keeps them apart from the equal queue and slot registers of the walker and the
+    // scheduler, which drive hundreds of loads. Each then drives only its multiplexer.
+    always @(posedge clk) begin
+        if (head_read_valid) begin
+            w2_field <= head_read_queue[1:0];
+        end
     end
 
     dci_rf_128x64 u_head (
@@ -409,6 +424,9 @@ module dci_list (
     // link writes of this cycle are not seen by the read, so they are kept for a compare in W3
     always @(posedge clk) begin
         w3_slot <= head_slot;
+        if (w2_valid) begin
+            w3_link_slot <= head_slot;
+        end
         w3_linked <= w2_append_same ? append_linked : w2_linked;
         forward_wen <= link_wen;
         forward_slot[0] <= link_slot[0];
@@ -418,12 +436,12 @@ module dci_list (
     end
 
     // release stage W3: next slot with forward
-    wire [63:0] link_word = w3_slot[0] ? link1_rdata : link0_rdata;
-    wire [9:0]  link_field = link_word[16*w3_slot[2:1] +: 10];
-    wire        forward_hit = forward_wen[w3_slot[0]] && (forward_slot[w3_slot[0]] == w3_slot);
+    wire [63:0] link_word = w3_link_slot[0] ? link1_rdata : link0_rdata;
+    wire [9:0]  link_field = link_word[16*w3_link_slot[2:1] +: 10];
+    wire        forward_hit = forward_wen[w3_link_slot[0]] && (forward_slot[w3_link_slot[0]] == w3_link_slot);
 
     assign next_read = link_field;
-    assign next_forward = forward_data[w3_slot[0]];
+    assign next_forward = forward_data[w3_link_slot[0]];
     assign next_forwarded = forward_hit;
     assign next_slot = forward_hit ? next_forward : link_field;
     assign has_next = w3_linked;
