@@ -135,17 +135,27 @@ module dci_sched (
     );
 
     // head-landed result of the previous cycle's W3
-    reg  [8:0]   head_landed_queue;
+    // The release queue is decoded in W3 and registered, so the result reaches its row, and the
+    // ready vector of the arbiter, through two gates.
+    reg  [31:0]  landed_group;
+    reg  [15:0]  landed_member;
 
     always @(posedge clk) begin
-        head_landed_queue <= release_queue;
+        for (integer line = 0; line < 32; line = line + 1) begin
+            landed_group[line] <= (release_queue[8:4] == line[4:0]);
+        end
+        for (integer line = 0; line < 16; line = line + 1) begin
+            landed_member[line] <= (release_queue[3:0] == line[3:0]);
+        end
     end
 
-    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_head_landed_decode (
-        .enable (head_landed),
-        .index  (head_landed_queue),
-        .onehot (head_landed_row)
-    );
+    wire [31:0] landed_line = {32{head_landed}} & landed_group;
+
+    generate
+        for (queue = 0; queue < 512; queue = queue + 1) begin : head_landed_decode
+            assign head_landed_row[queue] = landed_line[queue / 16] && landed_member[queue % 16];
+        end
+    endgenerate
 
     dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_level_decode (
         .enable (occ_taken),
