@@ -54,9 +54,9 @@ module dci_list (
     reg  [9:0]   w3_link_slot;
     reg          w3_linked;
     reg  [1:0]   w2_field;
-    reg          w2_sel;
-    reg  [9:0]   w2_new;
-    reg          w2_linked;
+    wire         w2_sel;
+    wire [9:0]   w2_new;
+    wire         w2_linked;
 
     // append stage A0: tail and non-empty reads
     reg          a1_valid;
@@ -281,15 +281,17 @@ module dci_list (
     );
 
     // head has-next bit of each queue
-    // The bit stands for has_next of the queue's head, so W1 reads it by queue beside head_sel and
+    // The bit stands for has_next of the queue's head, so W2 reads it by queue beside head_sel and
     // no register file read meets the 1,024 has-next bits. An append leaves a head with a next
     // slot unless it starts a queue with a single slot. After a release that leaves a next slot,
-    // the bit of the new head is looked up one cycle after W3 from registered values, and an
-    // append in that cycle wins, because it links the new head itself.
+    // the bit of the new head is looked up one cycle after W3 from the next slot, registered as
+    // two decoded halves, and an append in that cycle wins, because it links the new head itself.
     wire         append_linked = queue_nonempty || a1_pair;
     reg          relink_valid;
     reg  [8:0]   relink_queue;
-    reg  [9:0]   relink_slot;
+    reg  [31:0]  relink_group;
+    reg  [31:0]  relink_member;
+    reg  [31:0]  relink_lines;
     wire [511:0] relink_row;
 
     always @(posedge clk) begin
@@ -299,16 +301,19 @@ module dci_list (
             relink_valid <= release_valid && has_next;
         end
         relink_queue <= release_queue;
-    end
-
-    // loaded only for a release with a next slot, to stay apart from the walker's copy
-    always @(posedge clk) begin
-        if (release_valid && has_next) begin
-            relink_slot <= next_slot;
+        for (integer line = 0; line < 32; line = line + 1) begin
+            relink_group[line] <= (next_slot[9:5] == line[4:0]);
+            relink_member[line] <= (next_slot[4:0] == line[4:0]);
         end
     end
 
-    wire relink_value = next_valid[relink_slot];
+    always @(*) begin
+        for (integer group = 0; group < 32; group = group + 1) begin
+            relink_lines[group] = |(relink_member & next_valid[32*group +: 32]);
+        end
+    end
+
+    wire relink_value = |(relink_group & relink_lines);
 
     dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_relink_decode (
         .enable (relink_valid),
@@ -376,10 +381,6 @@ module dci_list (
     endgenerate
 
     // release stage W1: head read
-    // An append to the queue in W1's or W2's cycle is not yet in the head has-next bit.
-    wire w1_append_same = a1_valid && (a1_queue == head_read_queue);
-    wire w2_append_same = a1_valid && (a1_queue == w2_queue);
-
     always @(posedge clk) begin
         if (reset) begin
             w2_valid <= 1'b0;
@@ -387,14 +388,22 @@ module dci_list (
             w2_valid <= head_read_valid;
         end
         w2_queue <= head_read_queue;
-        w2_sel <= head_sel[head_read_queue];
-        w2_new <= head_new[10*head_read_queue +: 10];
-        w2_linked <= w1_append_same ? append_linked : head_linked[head_read_queue];
     end
 
-    // The field select and the link select below load only with a valid stage, so that
-    // synthesis keeps them apart from the equal queue and slot registers of the walker and the
-    // scheduler, which drive hundreds of loads. Each then drives only its multiplexer.
+    // The queue copy for the flop array reads and the field and link selects below load only
+    // with a valid stage, so that synthesis keeps them apart from the equal queue and slot
+    // registers of the walker and the scheduler, which drive hundreds of loads. The queue copy
+    // also takes the reset, only to stay apart from the field select.
+    reg  [8:0]  w2_read_queue;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            w2_read_queue <= 9'd0;
+        end else if (head_read_valid) begin
+            w2_read_queue <= head_read_queue;
+        end
+    end
+
     always @(posedge clk) begin
         if (head_read_valid) begin
             w2_field <= head_read_queue[1:0];
@@ -412,8 +421,14 @@ module dci_list (
         .wmask ({48'd0, 16'h03ff} << (16 * release_queue[1:0]))
     );
 
-    // release stage W2: head select, link read
+    // release stage W2: flop array reads, head select, link read
+    // An append to the queue in W2's cycle is not yet in the head has-next bit.
+    wire        w2_append_same = a1_valid && (a1_queue == w2_queue);
     wire [9:0]  head_field = head_rdata[16*w2_field +: 10];
+
+    assign w2_sel = head_sel[w2_read_queue];
+    assign w2_new = head_new[10*w2_read_queue +: 10];
+    assign w2_linked = head_linked[w2_read_queue];
 
     assign head_slot = w2_sel ? w2_new : head_field;
 
