@@ -315,6 +315,28 @@ module dci_list (
 
     wire relink_value = |(relink_group & relink_lines);
 
+    // The append's value reaches its row one cycle after A1, to keep the A1 view off the 512
+    // rows, and W2 takes it from the register while it is on its way. It still wins over a
+    // relink, which it follows by at most one cycle.
+    reg          linked_write;
+    reg          linked_value;
+    wire [511:0] linked_row;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            linked_write <= 1'b0;
+        end else begin
+            linked_write <= a1_valid;
+        end
+        linked_value <= append_linked;
+    end
+
+    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_linked_decode (
+        .enable (linked_write),
+        .index  (head_write_queue),
+        .onehot (linked_row)
+    );
+
     dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_relink_decode (
         .enable (relink_valid),
         .index  (relink_queue),
@@ -348,8 +370,8 @@ module dci_list (
             always @(posedge clk) begin
                 if (reset) begin
                     head_linked[queue] <= 1'b0;
-                end else if (append_hit) begin
-                    head_linked[queue] <= append_linked;
+                end else if (linked_row[queue]) begin
+                    head_linked[queue] <= linked_value;
                 end else if (relink_row[queue]) begin
                     head_linked[queue] <= relink_value;
                 end
@@ -428,7 +450,7 @@ module dci_list (
 
     assign w2_sel = head_sel[w2_read_queue];
     assign w2_new = head_new[10*w2_read_queue +: 10];
-    assign w2_linked = head_linked[w2_read_queue];
+    assign w2_linked = (linked_write && (head_write_queue == w2_read_queue)) ? linked_value : head_linked[w2_read_queue];
 
     assign head_slot = w2_sel ? w2_new : head_field;
 
@@ -451,8 +473,9 @@ module dci_list (
     end
 
     // release stage W3: next slot with forward
-    wire [63:0] link_word = w3_link_slot[0] ? link1_rdata : link0_rdata;
-    wire [9:0]  link_field = link_word[16*w3_link_slot[2:1] +: 10];
+    wire [9:0]  link0_field = link0_rdata[16*w3_link_slot[2:1] +: 10];
+    wire [9:0]  link1_field = link1_rdata[16*w3_link_slot[2:1] +: 10];
+    wire [9:0]  link_field = w3_link_slot[0] ? link1_field : link0_field;
     wire        forward_hit = forward_wen[w3_link_slot[0]] && (forward_slot[w3_link_slot[0]] == w3_link_slot);
 
     assign next_read = link_field;

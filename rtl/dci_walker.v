@@ -155,23 +155,25 @@ module dci_walker (
     reg  [1:0]   w4_bank;
     reg          w4_has_next;
     reg  [9:0]   w4_next;
-    reg          w4_landed;
+    reg          w4_head_landed;
 
     always @(posedge clk) begin
         if (reset) begin
             w4_valid <= 1'b0;
             w4_has_next <= 1'b0;
+            w4_head_landed <= 1'b0;
         end else begin
             w4_valid <= w3_valid;
             w4_has_next <= w3_valid && has_next;
+            w4_head_landed <= w3_valid && has_next && next_landed;
         end
         w4_queue <= w3_queue;
         w4_bank <= w3_slot[1:0];
         w4_next <= next_slot;
-        w4_landed <= next_landed;
     end
 
-    assign head_landed = w4_has_next && w4_landed;
+    // one flop of its own, because the forward into the ready vector sits on the arbitration
+    assign head_landed = w4_head_landed;
 
     // The new head is marked awaited whether or not it has landed, to keep the landed lookup
     // off the awaited bits. A landed slot is not written again before it is freed, and the
