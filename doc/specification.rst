@@ -127,7 +127,8 @@ A1
    sets the non-empty bit. The has-next bit of the first slot of a pair is
    set one cycle later, because no release can reach a slot that new. A1
    sets ``head_linked[q]``, except that a single for an empty queue clears
-   it. An append to an empty queue writes no link into the old tail. It sets
+   it. That value is registered and reaches ``head_linked[q]`` one cycle
+   later, and W2 takes it from the register in that cycle. An append to an empty queue writes no link into the old tail. It sets
    ``head_sel[q]`` and clears the head-landed bit of ``q``, and in the next
    cycle the first slot is written into ``head_new[q]`` and its awaited bit
    is set.
@@ -274,8 +275,8 @@ W4
    puts the descriptor into the output register or the skid. When ``h`` had
    a next slot, W4 marks it awaited, sets the head-landed bit of ``q`` if it
    has landed, and loads ``head_linked[q]`` with the has-next bit of the next
-   slot. An A1 that appends to ``q`` in this cycle sets ``head_linked[q]``
-   and wins.
+   slot. The value of an A1 that appended to ``q`` in W3's or W4's cycle
+   wins, because that append links the new head itself.
 
 W3 registers the next slot and the result of its landed check for W4, so that
 the register file read of W3 reaches neither the 512 head-landed bits nor the
