@@ -711,17 +711,19 @@ one cycle of 1.25 ns at the SS corner.
   ring order and the choice of link macro come from the tail parity flops and
   stay off this path.
 * The walker's head selection into the link read addresses. The bank read
-  and the has-next lookup start from registers one and two cycles later, so
-  no register file read meets a 1,024-way lookup.
+  and the has-next lookup of the next head start from registers one and two
+  cycles later.
 * W3's landed check, from the link read through the landed lookup and the
-  compare with the registered bank writes into one flop. The head-landed and
+  compare with the registered bank writes into one flop. It is the only
+  register file read that meets a 1,024-way lookup. The head-landed and
   awaited bits are set from that flop one cycle later.
 * The retire selection and multiplexer over the pool into each bank. The
   bank write is registered in the walker before it reaches the landed,
   awaited and head-landed bits and the wake-up count, so the retire
   selection ends at the macro pins and the pool.
 * The 512-way ready arbitration of W0, with the wrap selection after both
-  searches.
+  searches. The head-landed forward of W4 enters the ready vector from that
+  flop and a registered decode of the queue.
 
 The port budgets are listed in the `interface <interface.rst>`__ chapter.
 Every timed port has its register at the boundary, so the path inside the
