@@ -54,9 +54,9 @@ module dci_list (
     reg  [9:0]   w3_link_slot;
     reg          w3_linked;
     reg  [1:0]   w2_field;
-    wire         w2_sel;
-    wire [9:0]   w2_new;
-    wire         w2_linked;
+    reg          w2_sel;
+    reg  [9:0]   w2_new;
+    reg          w2_linked;
 
     // append stage A0: tail and non-empty reads
     reg          a1_valid;
@@ -402,7 +402,10 @@ module dci_list (
         end
     endgenerate
 
-    // release stage W1: head read
+    // release stage W1: head read, flop array reads
+    // The registered head has-next value of an append in W0's cycle is not yet in its row.
+    wire w1_linked_same = linked_write && (head_write_queue == head_read_queue);
+
     always @(posedge clk) begin
         if (reset) begin
             w2_valid <= 1'b0;
@@ -410,22 +413,14 @@ module dci_list (
             w2_valid <= head_read_valid;
         end
         w2_queue <= head_read_queue;
+        w2_sel <= head_sel[head_read_queue];
+        w2_new <= head_new[10*head_read_queue +: 10];
+        w2_linked <= w1_linked_same ? linked_value : head_linked[head_read_queue];
     end
 
-    // The queue copy for the flop array reads and the field and link selects below load only
-    // with a valid stage, so that synthesis keeps them apart from the equal queue and slot
-    // registers of the walker and the scheduler, which drive hundreds of loads. The queue copy
-    // also takes the reset, only to stay apart from the field select.
-    reg  [8:0]  w2_read_queue;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            w2_read_queue <= 9'd0;
-        end else if (head_read_valid) begin
-            w2_read_queue <= head_read_queue;
-        end
-    end
-
+    // The field select and the link selects below load only with a valid stage, so that
+    // synthesis keeps them apart from the equal queue and slot registers of the walker and the
+    // scheduler, which drive hundreds of loads.
     always @(posedge clk) begin
         if (head_read_valid) begin
             w2_field <= head_read_queue[1:0];
@@ -443,16 +438,16 @@ module dci_list (
         .wmask ({48'd0, 16'h03ff} << (16 * release_queue[1:0]))
     );
 
-    // release stage W2: flop array reads, head select, link read
-    // An append to the queue in W2's cycle is not yet in the head has-next bit.
+    // release stage W2: head select, link read
+    // Appends to the queue in W1's and W2's cycles are not yet in the head has-next bit.
     wire        w2_append_same = a1_valid && (a1_queue == w2_queue);
+    wire        w2_linked_same = linked_write && (head_write_queue == w2_queue);
     wire [9:0]  head_field = head_rdata[16*w2_field +: 10];
 
-    assign w2_sel = head_sel[w2_read_queue];
-    assign w2_new = head_new[10*w2_read_queue +: 10];
-    assign w2_linked = (linked_write && (head_write_queue == w2_read_queue)) ? linked_value : head_linked[w2_read_queue];
-
     assign head_slot = w2_sel ? w2_new : head_field;
+
+    // one select flop per link field, each driving only its ten gates
+    reg  [7:0]   w3_field_select;
 
     reg  [1:0]   forward_wen;
     reg  [9:0]   forward_slot [0:1];
@@ -464,7 +459,12 @@ module dci_list (
         if (w2_valid) begin
             w3_link_slot <= head_slot;
         end
-        w3_linked <= w2_append_same ? append_linked : w2_linked;
+        if (w2_valid) begin
+            for (integer field = 0; field < 8; field = field + 1) begin
+                w3_field_select[field] <= (head_slot[2:0] == {field[1:0], field[2]});
+            end
+        end
+        w3_linked <= w2_append_same ? append_linked : (w2_linked_same ? linked_value : w2_linked);
         forward_wen <= link_wen;
         forward_slot[0] <= link_slot[0];
         forward_slot[1] <= link_slot[1];
@@ -473,9 +473,16 @@ module dci_list (
     end
 
     // release stage W3: next slot with forward
-    wire [9:0]  link0_field = link0_rdata[16*w3_link_slot[2:1] +: 10];
-    wire [9:0]  link1_field = link1_rdata[16*w3_link_slot[2:1] +: 10];
-    wire [9:0]  link_field = w3_link_slot[0] ? link1_field : link0_field;
+    reg  [9:0]  link_field;
+
+    always @(*) begin
+        link_field = 10'd0;
+        for (integer field = 0; field < 4; field = field + 1) begin
+            link_field = link_field
+                | ({10{w3_field_select[field]}} & link0_rdata[16*field +: 10])
+                | ({10{w3_field_select[4 + field]}} & link1_rdata[16*field +: 10]);
+        end
+    end
     wire        forward_hit = forward_wen[w3_link_slot[0]] && (forward_slot[w3_link_slot[0]] == w3_link_slot);
 
     assign next_read = link_field;
