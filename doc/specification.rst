@@ -128,7 +128,7 @@ A1
    set one cycle later, because no release can reach a slot that new. A1
    sets ``head_linked[q]``, except that a single for an empty queue clears
    it. That value is registered and reaches ``head_linked[q]`` one cycle
-   later, and W2 takes it from the register in that cycle. An append to an empty queue writes no link into the old tail. It sets
+   later, and W1 and W2 take it from the register in that cycle. An append to an empty queue writes no link into the old tail. It sets
    ``head_sel[q]`` and clears the head-landed bit of ``q``, and in the next
    cycle the first slot is written into ``head_new[q]`` and its awaited bit
    is set.
@@ -170,8 +170,8 @@ table or empties the queue. When A1 sets the bit and W3 clears it in the same
 cycle, A1 wins. The entry of ``head_new`` is written one cycle after A1, off
 the A1 path. The walker can't read it earlier, because the queue is not ready
 before its head slot has been returned, and the tag of that slot leaves after
-A1. W1 reads the head table, and W2 reads ``head_new[q]`` and ``head_sel[q]``
-and selects the head.
+A1. W1 reads the head table, ``head_new[q]`` and ``head_sel[q]``, and W2
+selects the head.
 
 A fifth register file would also give a second write port, but the block keeps
 to its twelve macros. An empty queue is never in W1 to W3, so the flop array
@@ -253,18 +253,18 @@ W0
    W1 to W4.
 
 W1
-   reads ``head[q]`` from the head table.
+   reads ``head[q]`` from the head table and ``head_new[q]``, ``head_sel[q]``
+   and ``head_linked[q]`` from the flops.
 
 W2
-   reads ``head_new[q]``, ``head_sel[q]`` and ``head_linked[q]`` from the
-   flops, selects the head ``h`` and reads ``link[h]``. The register file
-   returns the word as it was before a write in the same cycle, so an A1 that
-   writes ``link[h]`` in this cycle is registered and compared in W3.
+   selects the head ``h`` and reads ``link[h]``. The register file returns
+   the word as it was before a write in the same cycle, so an A1 that writes
+   ``link[h]`` in this cycle is registered and compared in W3.
 
 W3
    reads the bank of ``h``. It takes the has-next bit of ``h`` from
-   ``head_linked[q]``, set instead when an A1 appended to ``q`` in W2's
-   cycle. It sets the free bit of ``h`` and clears its landed
+   ``head_linked[q]``, set instead when an A1 appended to ``q`` in the cycle
+   of W1 or W2. It sets the free bit of ``h`` and clears its landed
    bit. When ``h`` has a next slot, W3 writes it into the head table and
    checks whether it has landed. W3 clears the head-landed bit of ``q`` in
    either case, and when ``h`` has no next slot it also clears the non-empty
@@ -561,7 +561,7 @@ Output skid
    free entries outnumber four and W0 picks every cycle.
 
 Head flop array
-   512 entries of 10 bits plus 512 select bits, 5,632 flops. W2 reads one
+   512 entries of 10 bits plus 512 select bits, 5,632 flops. W1 reads one
    entry through a 512-to-1 multiplexer of 10 bits. One entry per cycle is
    written, one cycle after its A1, through a per-queue clock gate.
 
