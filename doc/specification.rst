@@ -280,10 +280,11 @@ W4
 
 W3 registers the next slot and the result of its landed check for W4, so that
 the register file read of W3 reaches neither the 512 head-landed bits nor the
-1,024 awaited bits, and the has-next lookup of W4 starts from a register. The ready vector of W0 sees the head-landed set of W4 in
-the same cycle, so the queue can be picked in the cycle after its W3. The bank
-is read from the registered head in W3, so that the head table read of W2
-reaches only the link tables and the bank port arbitration starts from flops.
+1,024 awaited bits, and the has-next lookup of W4 starts from a register. The
+ready vector of W0 sees the head-landed set of W4 in the same cycle, so the
+queue can be picked in the cycle after its W3. The bank is read from the
+registered head in W3, so that the head table read of W2 reaches only the link
+tables and the bank port arbitration starts from flops.
 
 The awaited bit is set whether or not the slot has landed, to keep the
 1,024-way landed lookup off the 1,024 awaited bits. The extra mark does no
