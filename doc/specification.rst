@@ -58,9 +58,11 @@ table and four flops: free, landed, has-next and awaited. Freeing a slot sets
 its free bit and clears the other three.
 
 Every queue has a head and a tail pointer and the following flops: non-empty,
-tail parity, head-landed, armed with a 5-bit due slot, busy, the head select
-bit ``head_sel``, and a 4-bit ring level. The tail pointers live in the tail
-table, and the tail parity flop holds bit 0 of the tail pointer.
+tail parity, head-landed, head has-next, armed with a 5-bit due slot, busy,
+the head select bit ``head_sel``, and a 4-bit ring level. The tail pointers
+live in the tail table, and the tail parity flop holds bit 0 of the tail
+pointer. The head has-next bit ``head_linked`` copies the has-next bit of the
+queue's head slot, so the walker reads it by queue.
 The head pointer lives in the head table, or in the head flop array while
 ``head_sel`` is set. A queue is due while it is not armed, and busy while it is
 in W1 to W3.
@@ -123,8 +125,10 @@ A1
    decides the queue's state, orders the slots, writes the links, the new
    tail and the tail parity flop, sets the has-next bit of the old tail and
    sets the non-empty bit. The has-next bit of the first slot of a pair is
-   set one cycle later, because no release can reach a slot that new. An
-   append to an empty queue writes no link into the old tail. It sets
+   set one cycle later, because no release can reach a slot that new. A1
+   sets ``head_linked[q]``, except that a single for an empty queue clears
+   it. That value is registered and reaches ``head_linked[q]`` one cycle
+   later, and W1 and W2 take it from the register in that cycle. An append to an empty queue writes no link into the old tail. It sets
    ``head_sel[q]`` and clears the head-landed bit of ``q``, and in the next
    cycle the first slot is written into ``head_new[q]`` and its awaited bit
    is set.
@@ -164,10 +168,10 @@ for each queue. W3 is the only writer of the head table.
 cleared by every W3 of ``q``, which either writes the next head into the head
 table or empties the queue. When A1 sets the bit and W3 clears it in the same
 cycle, A1 wins. The entry of ``head_new`` is written one cycle after A1, off
-the A1 path. W1 can't read it earlier, because the queue is not ready before
-its head slot has been returned, and the tag of that slot leaves after A1. W1
-reads the head table, ``head_new[q]`` and ``head_sel[q]``, and W2 selects the
-head.
+the A1 path. The walker can't read it earlier, because the queue is not ready
+before its head slot has been returned, and the tag of that slot leaves after
+A1. W1 reads the head table, ``head_new[q]`` and ``head_sel[q]``, and W2
+selects the head.
 
 A fifth register file would also give a second write port, but the block keeps
 to its twelve macros. An empty queue is never in W1 to W3, so the flop array
@@ -241,41 +245,56 @@ queue is picked at most once in four cycles.
 Release walker
 --------------
 
-``dci_walker`` has four stages, none of which can stall after W0.
+``dci_walker`` has five stages, none of which can stall after W0.
 
 W0
    picks a ready queue ``q`` in the scheduler and registers it. It picks only
    while the output skid has more free entries than there are descriptors in
-   W1 to W3.
+   W1 to W4.
 
 W1
-   reads ``head[q]`` from the head table and ``head_new[q]`` and
-   ``head_sel[q]`` from the flop array.
+   reads ``head[q]`` from the head table and ``head_new[q]``, ``head_sel[q]``
+   and ``head_linked[q]`` from the flops.
 
 W2
-   selects the head ``h``, reads the bank of ``h`` and ``link[h]``, and
-   samples ``has_next[h]``. The register file returns the word as it was
-   before a write in the same cycle, so an A1 that writes ``link[h]`` in this
-   cycle is registered and compared in W3.
+   selects the head ``h`` and reads ``link[h]``. The register file returns
+   the word as it was before a write in the same cycle, so an A1 that writes
+   ``link[h]`` in this cycle is registered and compared in W3.
 
 W3
-   puts the descriptor into the output register or the skid, sets the free bit
-   of ``h`` and clears its landed bit. When ``h`` has a next slot, W3 writes it
-   into the head table, sets its awaited bit and checks whether it has landed.
-   It sets the head-landed bit of ``q`` if so, and otherwise clears it. When
-   ``h`` has no next slot, W3 clears the non-empty and head-landed bits of
-   ``q``. In both cases W3 clears ``head_sel[q]`` and the busy bit and
-   reschedules ``q`` as described under `Pacing and scheduling`_.
+   reads the bank of ``h``. It takes the has-next bit of ``h`` from
+   ``head_linked[q]``, set instead when an A1 appended to ``q`` in the cycle
+   of W1 or W2. It sets the free bit of ``h`` and clears its landed
+   bit. When ``h`` has a next slot, W3 writes it into the head table and
+   checks whether it has landed. W3 clears the head-landed bit of ``q`` in
+   either case, and when ``h`` has no next slot it also clears the non-empty
+   bit. W3 clears ``head_sel[q]`` and the busy bit and reschedules ``q`` as
+   described under `Pacing and scheduling`_. W3 is the release cycle.
+
+W4
+   puts the descriptor into the output register or the skid. When ``h`` had
+   a next slot, W4 marks it awaited, sets the head-landed bit of ``q`` if it
+   has landed, and loads ``head_linked[q]`` with the has-next bit of the next
+   slot. The value of an A1 that appended to ``q`` in W3's or W4's cycle
+   wins, because that append links the new head itself.
+
+W3 registers the next slot and the result of its landed check for W4, so that
+the register file read of W3 reaches neither the 512 head-landed bits nor the
+1,024 awaited bits, and the has-next lookup of W4 starts from a register. The
+ready vector of W0 sees the head-landed set of W4 in the same cycle, so the
+queue can be picked in the cycle after its W3. The bank is read from the
+registered head in W3, so that the head table read of W2 reaches only the link
+tables and the bank port arbitration starts from flops.
 
 The awaited bit is set whether or not the slot has landed, to keep the
 1,024-way landed lookup off the 1,024 awaited bits. The extra mark does no
 harm, because a landed slot is not written again before its release clears the
 bit, so it never matches a bank write and is never counted.
 
-The output skid holds five descriptors, four entries behind the output
+The output skid holds six descriptors, five entries behind the output
 register that drives ``desc_valid``, ``desc_queue`` and ``desc_data``. The
 output register loads in every cycle in which it is empty or
-``desc_ready`` is high, from the oldest skid entry or else from W3. The skid
+``desc_ready`` is high, from the oldest skid entry or else from W4. The skid
 count that W0 uses is registered, so W0 sees a transfer one cycle after it
 happens. The depth is derived under `Sizes and margins`_.
 
@@ -334,10 +353,10 @@ Cycle  Stage               Action
                            head-landed bit of the queue.
 3      W0                  The queue is picked.
 4      W1                  Head table and head flop array are read.
-5      W2                  Bank read and link read of the head.
-6      W3                  Descriptor into the output register, head update,
-                           slot free, reschedule.
-7      output              ``desc_valid`` is high with the descriptor.
+5      W2                  Link read of the head.
+6      W3                  Bank read, head update, slot free, reschedule.
+7      W4                  Descriptor into the output register.
+8      output              ``desc_valid`` is high with the descriptor.
 =====  ==================  ====================================================
 
 A bank write of slot ``s`` in cycle ``b`` meets W3's check of ``s`` as the
@@ -353,12 +372,12 @@ Bank write        Outcome                                        Ready from
 ``b = w - 1``     W3 finds the registered write and sets the     ``w + 1``
                   head-landed bit. The write is not counted as
                   a wake-up.
-``b = w``         W3 sets the awaited bit of ``s``, the          ``w + 2``
-                  registered write finds it in ``w + 1`` and
-                  wakes the queue, and the write is counted in
+``b = w``         The registered write in ``w + 1`` matches      ``w + 2``
+                  the next slot registered by W3 and wakes the
+                  queue, and the write is counted in
                   ``WAKEUP_COUNT``.
-``b >= w + 1``    The awaited bit wakes the queue one cycle      ``b + 2``
-                  after the write.
+``b >= w + 1``    The awaited bit, set in ``w + 1``, wakes the   ``b + 2``
+                  queue one cycle after the write.
 ================  =============================================  ===========
 
 A head that lands in or around the cycle of the check is therefore never
@@ -372,10 +391,11 @@ runs in cycle ``a``.
 ``a - w``  Outcome
 =========  ==================================================================
 -2         A1 writes ``link[h]`` and sets ``has_next[h]``, W2 in ``w - 1``
-           reads both, and W3 makes the appended slot the new head.
--1         A1 writes ``link[h]`` in W2's cycle. W3 takes the has-next bit
-           and the link from the registered write, and makes the appended
-           slot the new head.
+           reads the link, W3 reads the has-next bit, and W3 makes the
+           appended slot the new head.
+-1         A1 writes ``link[h]`` in W2's cycle. W3 reads the has-next bit,
+           which A1 has set, takes the link from the registered write, and
+           makes the appended slot the new head.
 0          A1 sees the emptying W3 of the same cycle, writes no link into
            ``h`` and makes a new head in ``head_new``. Its set of
            ``head_sel`` and of the non-empty bit wins over W3's clear.
@@ -423,9 +443,9 @@ The flop state is listed in the following table.
      - Flops
    * - per slot: free, landed, has-next, awaited
      - 4,096
-   * - per queue: non-empty, tail parity, head-landed, armed, busy, head
-       select, due slot (5), level (4)
-     - 7,680
+   * - per queue: non-empty, tail parity, head-landed, head has-next,
+       armed, busy, head select, due slot (5), level (4)
+     - 8,192
    * - head flop array
      - 5,120
    * - write-queue pool (14 entries at the default depth, each 147 bits and a
@@ -531,15 +551,15 @@ Write-queue pool and credits
    well inside ``C``.
 
 Output skid
-   W1 to W3 can't stall, and W0 decides from the registered skid count, which
+   W1 to W4 can't stall, and W0 decides from the registered skid count, which
    shows a transfer one cycle after it happens. In the cycle in which
-   ``desc_ready`` falls, the output register holds one descriptor, W1 to W3
-   hold three, and W0 picks a fourth on the count of the previous cycle. W3
+   ``desc_ready`` falls, the output register holds one descriptor, W1 to W4
+   hold four, and W0 picks a fifth on the count of the previous cycle. W4
    pushes one of them into the skid in that cycle, so from the next cycle W0
-   sees two held and three in flight and stops. All five must be held, so the
-   skid has five entries, the output register included. While ``desc_ready``
-   is high, the count shows one descriptor held and three in W1 to W3, so four
-   free entries outnumber three and W0 picks every cycle.
+   sees two held and four in flight and stops. All six must be held, so the
+   skid has six entries, the output register included. While ``desc_ready``
+   is high, the count shows one descriptor held and four in W1 to W4, so five
+   free entries outnumber four and W0 picks every cycle.
 
 Head flop array
    512 entries of 10 bits plus 512 select bits, 5,632 flops. W1 reads one
@@ -549,10 +569,10 @@ Head flop array
 Release latency
    A beat held in the port registers in cycle 0 that completes the head of a
    due queue takes one cycle to its bank write and one more to the registered
-   write that wakes the queue. The four walker stages and the output register
+   write that wakes the queue. The five walker stages and the output register
    follow, so without contention the descriptor is on ``desc_valid`` in cycle
-   7, as under `Pipelines cycle by cycle`_. The bound of 10 cycles leaves a
-   margin of three.
+   8, as under `Pipelines cycle by cycle`_. The bound of 10 cycles leaves a
+   margin of two.
 
 Release rate
    A queue is excluded from W0 while it is in W1 to W3, so one queue releases at
@@ -691,15 +711,20 @@ one cycle of 1.25 ns at the SS corner.
   from the typical-only view of the register file and is an estimate. The
   ring order and the choice of link macro come from the tail parity flops and
   stay off this path.
-* The walker's head selection into the bank and link read addresses.
+* The walker's head selection into the link read addresses. The bank read
+  and the has-next lookup of the next head start from registers one and two
+  cycles later.
 * W3's landed check, from the link read through the landed lookup and the
-  compare with the registered bank writes into the 512 head-landed bits.
+  compare with the registered bank writes into one flop. It is the only
+  register file read that meets a 1,024-way lookup. The head-landed and
+  awaited bits are set from that flop one cycle later.
 * The retire selection and multiplexer over the pool into each bank. The
   bank write is registered in the walker before it reaches the landed,
   awaited and head-landed bits and the wake-up count, so the retire
   selection ends at the macro pins and the pool.
 * The 512-way ready arbitration of W0, with the wrap selection after both
-  searches.
+  searches. The head-landed forward of W4 enters the ready vector from that
+  flop and a registered decode of the queue.
 
 The port budgets are listed in the `interface <interface.rst>`__ chapter.
 Every timed port has its register at the boundary, so the path inside the

@@ -39,6 +39,7 @@ module dci_list (
     reg  [511:0]  nonempty;
     reg  [511:0]  tail_odd;
     reg  [511:0]  head_sel;
+    reg  [511:0]  head_linked;
     wire [5119:0] head_new;
     reg  [1023:0] next_valid;
 
@@ -50,10 +51,12 @@ module dci_list (
     reg          w2_valid;
     reg  [8:0]   w2_queue;
     reg  [9:0]   w3_slot;
-    reg          w3_next_valid;
+    reg  [9:0]   w3_link_slot;
+    reg          w3_linked;
     reg  [1:0]   w2_field;
     reg          w2_sel;
     reg  [9:0]   w2_new;
+    reg          w2_linked;
 
     // append stage A0: tail and non-empty reads
     reg          a1_valid;
@@ -121,7 +124,7 @@ module dci_list (
     // the queue. A release that empties the queue now or one cycle earlier leaves the tail and
     // non-empty reads stale, so the append starts a new list. The link forward of W3 can only hit
     // when the previous append went to the same queue, so it is left out of the emptied check.
-    wire        emptied_now = release_valid && !w3_next_valid && a1_release_same;
+    wire        emptied_now = release_valid && !w3_linked && a1_release_same;
     wire [9:0]  tail_field = tail_rdata[16*a1_queue[1:0] +: 10];
     wire [9:0]  tail = a1_forward ? last_tail : tail_field;
     wire        queue_nonempty = a1_forward || (a1_nonempty && !a1_emptied && !emptied_now);
@@ -277,6 +280,69 @@ module dci_list (
         .onehot (head_write_row)
     );
 
+    // head has-next bit of each queue
+    // The bit stands for has_next of the queue's head, so W2 reads it by queue beside head_sel and
+    // no register file read meets the 1,024 has-next bits. An append leaves a head with a next
+    // slot unless it starts a queue with a single slot. After a release that leaves a next slot,
+    // the bit of the new head is looked up one cycle after W3 from the next slot, registered as
+    // two decoded halves, and an append in that cycle wins, because it links the new head itself.
+    wire         append_linked = queue_nonempty || a1_pair;
+    reg          relink_valid;
+    reg  [8:0]   relink_queue;
+    reg  [31:0]  relink_group;
+    reg  [31:0]  relink_member;
+    reg  [31:0]  relink_lines;
+    wire [511:0] relink_row;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            relink_valid <= 1'b0;
+        end else begin
+            relink_valid <= release_valid && has_next;
+        end
+        relink_queue <= release_queue;
+        for (integer line = 0; line < 32; line = line + 1) begin
+            relink_group[line] <= (next_slot[9:5] == line[4:0]);
+            relink_member[line] <= (next_slot[4:0] == line[4:0]);
+        end
+    end
+
+    always @(*) begin
+        for (integer group = 0; group < 32; group = group + 1) begin
+            relink_lines[group] = |(relink_member & next_valid[32*group +: 32]);
+        end
+    end
+
+    wire relink_value = |(relink_group & relink_lines);
+
+    // The append's value reaches its row one cycle after A1, to keep the A1 view off the 512
+    // rows, and W2 takes it from the register while it is on its way. It still wins over a
+    // relink, which it follows by at most one cycle.
+    reg          linked_write;
+    reg          linked_value;
+    wire [511:0] linked_row;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            linked_write <= 1'b0;
+        end else begin
+            linked_write <= a1_valid;
+        end
+        linked_value <= append_linked;
+    end
+
+    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_linked_decode (
+        .enable (linked_write),
+        .index  (head_write_queue),
+        .onehot (linked_row)
+    );
+
+    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_relink_decode (
+        .enable (relink_valid),
+        .index  (relink_queue),
+        .onehot (relink_row)
+    );
+
     genvar queue;
     generate
         for (queue = 0; queue < 512; queue = queue + 1) begin : queue_state
@@ -298,6 +364,16 @@ module dci_list (
             always @(posedge clk) begin
                 if (append_hit) begin
                     tail_odd[queue] <= last[0];
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    head_linked[queue] <= 1'b0;
+                end else if (linked_row[queue]) begin
+                    head_linked[queue] <= linked_value;
+                end else if (relink_row[queue]) begin
+                    head_linked[queue] <= relink_value;
                 end
             end
 
@@ -326,7 +402,10 @@ module dci_list (
         end
     endgenerate
 
-    // release stage W1: head read
+    // release stage W1: head read, flop array reads
+    // The registered head has-next value of an append in W0's cycle is not yet in its row.
+    wire w1_linked_same = linked_write && (head_write_queue == head_read_queue);
+
     always @(posedge clk) begin
         if (reset) begin
             w2_valid <= 1'b0;
@@ -334,9 +413,18 @@ module dci_list (
             w2_valid <= head_read_valid;
         end
         w2_queue <= head_read_queue;
-        w2_field <= head_read_queue[1:0];
         w2_sel <= head_sel[head_read_queue];
         w2_new <= head_new[10*head_read_queue +: 10];
+        w2_linked <= w1_linked_same ? linked_value : head_linked[head_read_queue];
+    end
+
+    // The field select and the link selects below load only with a valid stage, so that
+    // synthesis keeps them apart from the equal queue and slot registers of the walker and the
+    // scheduler, which drive hundreds of loads.
+    always @(posedge clk) begin
+        if (head_read_valid) begin
+            w2_field <= head_read_queue[1:0];
+        end
     end
 
     dci_rf_128x64 u_head (
@@ -351,9 +439,15 @@ module dci_list (
     );
 
     // release stage W2: head select, link read
+    // Appends to the queue in W1's and W2's cycles are not yet in the head has-next bit.
+    wire        w2_append_same = a1_valid && (a1_queue == w2_queue);
+    wire        w2_linked_same = linked_write && (head_write_queue == w2_queue);
     wire [9:0]  head_field = head_rdata[16*w2_field +: 10];
 
     assign head_slot = w2_sel ? w2_new : head_field;
+
+    // one select flop per link field, each driving only its ten gates
+    reg  [7:0]   w3_field_select;
 
     reg  [1:0]   forward_wen;
     reg  [9:0]   forward_slot [0:1];
@@ -362,7 +456,15 @@ module dci_list (
     // link writes of this cycle are not seen by the read, so they are kept for a compare in W3
     always @(posedge clk) begin
         w3_slot <= head_slot;
-        w3_next_valid <= next_valid[head_slot];
+        if (w2_valid) begin
+            w3_link_slot <= head_slot;
+        end
+        if (w2_valid) begin
+            for (integer field = 0; field < 8; field = field + 1) begin
+                w3_field_select[field] <= (head_slot[2:0] == {field[1:0], field[2]});
+            end
+        end
+        w3_linked <= w2_append_same ? append_linked : (w2_linked_same ? linked_value : w2_linked);
         forward_wen <= link_wen;
         forward_slot[0] <= link_slot[0];
         forward_slot[1] <= link_slot[1];
@@ -371,15 +473,23 @@ module dci_list (
     end
 
     // release stage W3: next slot with forward
-    wire [63:0] link_word = w3_slot[0] ? link1_rdata : link0_rdata;
-    wire [9:0]  link_field = link_word[16*w3_slot[2:1] +: 10];
-    wire        forward_hit = forward_wen[w3_slot[0]] && (forward_slot[w3_slot[0]] == w3_slot);
+    reg  [9:0]  link_field;
+
+    always @(*) begin
+        link_field = 10'd0;
+        for (integer field = 0; field < 4; field = field + 1) begin
+            link_field = link_field
+                | ({10{w3_field_select[field]}} & link0_rdata[16*field +: 10])
+                | ({10{w3_field_select[4 + field]}} & link1_rdata[16*field +: 10]);
+        end
+    end
+    wire        forward_hit = forward_wen[w3_link_slot[0]] && (forward_slot[w3_link_slot[0]] == w3_link_slot);
 
     assign next_read = link_field;
-    assign next_forward = forward_data[w3_slot[0]];
+    assign next_forward = forward_data[w3_link_slot[0]];
     assign next_forwarded = forward_hit;
     assign next_slot = forward_hit ? next_forward : link_field;
-    assign has_next = w3_next_valid || forward_hit;
+    assign has_next = w3_linked;
 
     // slot has-next bits
     wire [1023:0] tail_linked;

@@ -118,6 +118,7 @@ module dci_sched (
     // non-empty as well.
     wire [511:0] release_row;
     wire [511:0] new_head_row;
+    wire [511:0] head_landed_row;
     wire [511:0] level_row;
     wire [511:0] wake_row [0:3];
 
@@ -132,6 +133,29 @@ module dci_sched (
         .index  (new_head_queue),
         .onehot (new_head_row)
     );
+
+    // head-landed result of the previous cycle's W3
+    // The release queue is decoded in W3 and registered, so the result reaches its row, and the
+    // ready vector of the arbiter, through two gates.
+    reg  [31:0]  landed_group;
+    reg  [15:0]  landed_member;
+
+    always @(posedge clk) begin
+        for (integer line = 0; line < 32; line = line + 1) begin
+            landed_group[line] <= (release_queue[8:4] == line[4:0]);
+        end
+        for (integer line = 0; line < 16; line = line + 1) begin
+            landed_member[line] <= (release_queue[3:0] == line[3:0]);
+        end
+    end
+
+    wire [31:0] landed_line = {32{head_landed}} & landed_group;
+
+    generate
+        for (queue = 0; queue < 512; queue = queue + 1) begin : head_landed_decode
+            assign head_landed_row[queue] = landed_line[queue / 16] && landed_member[queue % 16];
+        end
+    endgenerate
 
     dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_level_decode (
         .enable (occ_taken),
@@ -165,7 +189,7 @@ module dci_sched (
             always @(posedge clk) begin
                 if (reset) begin
                     landed[queue] <= 1'b0;
-                end else if (wake_hit || (release_hit && head_landed)) begin
+                end else if (wake_hit || head_landed_row[queue]) begin
                     landed[queue] <= 1'b1;
                 end else if (release_hit || new_head_row[queue]) begin
                     landed[queue] <= 1'b0;
@@ -220,7 +244,9 @@ module dci_sched (
     endgenerate
 
     // W0: ready arbitration
-    wire [511:0] ready = landed & ~armed & ~busy;
+    // The head-landed result of a W3 is set one cycle after W3 and forwarded here in that
+    // cycle, so a queue can still be picked every fourth cycle.
+    wire [511:0] ready = (landed | head_landed_row) & ~armed & ~busy;
 
     dci_round_robin u_arbiter (
         .request      (ready),
