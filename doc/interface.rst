@@ -274,13 +274,13 @@ count makes the pointer advance at the end of the next cycle.
 
 Every queue has a 4-bit ring level, 0 after reset. An occupancy event for
 queue ``q`` transferred in cycle ``t`` sets its level to ``occ_level`` for
-every release of ``q`` with a release cycle of ``t + 3`` or later.
+every release of ``q`` with a release cycle of ``t + 4`` or later.
 ``occ_ready`` is high in every cycle in which the core logic is out of reset,
 so events are never held back.
 
 For a descriptor of queue ``q`` with release cycle ``r``, the block takes
-``d = DELAY[level[q]]`` with the level, ``DELAY`` and ``CTRL.PACE_EN`` of cycle
-``r - 1``, and ``WHEEL_PTR`` of cycle ``r``.
+``d = DELAY[level[q]]`` with the level of cycle ``r - 2``, ``DELAY`` and
+``CTRL.PACE_EN`` of cycle ``r - 1``, and ``WHEEL_PTR`` of cycle ``r``.
 
 * When ``CTRL.PACE_EN`` is 0 or ``d`` is 0, ``q`` stays due.
 * Otherwise ``q`` becomes armed and not due, with due slot
@@ -501,7 +501,7 @@ queue, slot, memory port or register.
        the new value. Every release after ``apb_pready`` uses the new value.
        Queues armed before PACE_EN is cleared stay armed until their due slot.
    * - Occupancy event for a queue with a release in progress.
-     - The level applies from the release cycle ``t + 3``, as under
+     - The level applies from the release cycle ``t + 4``, as under
        `Pacing`_.
    * - Two occupancy events for one queue.
      - The later event wins.

@@ -212,8 +212,11 @@ Pacing and scheduling
 
 A divider counts core cycles, and the wheel pointer ``WHEEL_PTR`` advances by
 one slot, modulo 32, at the end of every cycle in which the count has reached
-``WHEEL_GRAN``. The count then restarts at 0. For a release of queue ``q``, W2
-reads ``d = DELAY[level[q]]`` and ``CTRL.PACE_EN``. When ``PACE_EN`` is 0 or
+``WHEEL_GRAN``. The count then restarts at 0. For a release of queue ``q``, W1
+reads ``level[q]``, and W2 reads ``d = DELAY[level[q]]`` and ``CTRL.PACE_EN``.
+The level is read one stage ahead of the delay, through row lines decoded from
+the W1 queue, so that W2 holds only the 16-entry table and the sum. When
+``PACE_EN`` is 0 or
 ``d`` is 0, ``q`` stays due. Otherwise W3 arms ``q`` with the due slot
 ``(WHEEL_PTR + d) mod 32``, taking the pointer of its own cycle. The sum is
 formed in W2 from the pointer and the divider's step of that cycle, which give
@@ -225,7 +228,7 @@ due. A queue that holds one descriptor at a time is therefore paced as strictly
 as a deep one.
 
 An occupancy event is held in the port registers for one cycle and then writes
-the queue's 4-bit level. A release whose W2 comes two or more cycles after the
+the queue's 4-bit level. A release whose W1 comes two or more cycles after the
 transfer uses the new level.
 
 W0 picks among the ready queues with a two-level round-robin arbiter (32 groups

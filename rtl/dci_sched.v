@@ -91,14 +91,33 @@ module dci_sched (
     end
 
     // reschedule on release
-    // The due slot is formed in W2 from the pointer that W3 will see, so the 512 due-slot rows
-    // load straight from a flop.
+    // The level is read in W1 through predecoded row lines, which leaves W2 the delay table and
+    // the sum. The due slot is formed in W2 from the pointer that W3 will see, so the 512 due-slot
+    // rows load straight from a flop.
+    wire [511:0] level_read_row;
+    reg  [511:0] level_read_bit [0:3];
+
+    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_level_read_decode (
+        .enable (1'b1),
+        .index  (pick_queue),
+        .onehot (level_read_row)
+    );
+
+    always @(*) begin
+        for (integer b = 0; b < 4; b = b + 1) begin
+            for (integer q = 0; q < 512; q = q + 1) begin
+                level_read_bit[b][q] = level_read_row[q] && level[4*q+b];
+            end
+        end
+    end
+
+    wire [3:0] level_read = {|level_read_bit[3], |level_read_bit[2], |level_read_bit[1], |level_read_bit[0]};
+
     reg        w2_valid;
-    reg  [8:0] w2_queue;
+    reg  [3:0] w2_level;
     reg  [4:0] release_slot;
     reg        release_paced;
 
-    wire [3:0] w2_level = level[4*w2_queue +: 4];
     wire [4:0] w2_delay = delay_table[5*w2_level +: 5];
 
     always @(posedge clk) begin
@@ -107,7 +126,7 @@ module dci_sched (
         end else begin
             w2_valid <= pick_valid;
         end
-        w2_queue <= pick_queue;
+        w2_level <= level_read;
         release_slot <= wheel_ptr + {4'd0, step} + w2_delay;
         release_paced <= w2_valid && pace_enable && (w2_delay != 5'd0);
     end
