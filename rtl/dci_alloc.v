@@ -96,64 +96,69 @@ module dci_alloc (
 
     wire         even_first_valid;
     wire [8:0]   even_first;
-    wire [511:0] even_first_onehot;
     wire [8:0]   even_second;
-    wire [511:0] even_second_onehot;
+    wire [31:0]  even_first_group;
+    wire [31:0]  even_group_free;
+    wire [31:0]  even_group_below;
+    wire [127:0] even_group_code;
+    wire [511:0] taken_even;
     wire         odd_first_valid;
     wire [8:0]   odd_first;
-    wire [511:0] odd_first_onehot;
     wire [8:0]   odd_second;
-    wire [511:0] odd_second_onehot;
+    wire [31:0]  odd_group_free;
+    wire [31:0]  odd_group_below;
+    wire [127:0] odd_group_code;
+    wire [511:0] taken_odd;
+    wire [31:0]  take_even_first;
+    wire         take_even_second;
+    wire [31:0]  take_odd_first;
+    wire         take_odd_second;
 
     dci_find_two u_find_even (
-        .request       (free_even),
-        .first_valid   (even_first_valid),
-        .first_index   (even_first),
-        .first_onehot  (even_first_onehot),
-        .second_index  (even_second),
-        .second_onehot (even_second_onehot)
+        .request      (free_even),
+        .first_take   (take_even_first),
+        .second_take  (take_even_second),
+        .first_valid  (even_first_valid),
+        .first_index  (even_first),
+        .second_index (even_second),
+        .first_group  (even_first_group),
+        .group_free   (even_group_free),
+        .group_below  (even_group_below),
+        .group_code   (even_group_code),
+        .taken        (taken_even)
     );
 
     dci_find_two u_find_odd (
-        .request       (free_odd),
-        .first_valid   (odd_first_valid),
-        .first_index   (odd_first),
-        .first_onehot  (odd_first_onehot),
-        .second_index  (odd_second),
-        .second_onehot (odd_second_onehot)
+        .request      (free_odd),
+        .first_take   (take_odd_first),
+        .second_take  (take_odd_second),
+        .first_valid  (odd_first_valid),
+        .first_index  (odd_first),
+        .second_index (odd_second),
+        .first_group  (),
+        .group_free   (odd_group_free),
+        .group_below  (odd_group_below),
+        .group_code   (odd_group_code),
+        .taken        (taken_odd)
     );
 
-    // lowest free slot of all is even
-    // Even and odd group g hold the same 32 slots, so the lowest group with any free slot
-    // decides, and the encoded find-first indices stay off the clear path.
-    reg  [31:0]  group_even_first;
-    reg  [31:0]  group_free;
-    reg          odd_below;
-    reg          even_lower;
-    reg          group_seen;
+    // lowest free slot of all, per group
+    // Even and odd group g hold the same 32 slots, so the even first slot of group g is the lowest
+    // of all when the odd half has nothing below group g and nothing lower in it. Each group
+    // decides alone, and a single's take reaches the map without a 32-way decision.
+    reg  [31:0]  even_lowest_here;
+    reg  [31:0]  odd_lowest_here;
 
     always @(*) begin
         for (integer g = 0; g < 32; g = g + 1) begin
-            odd_below = 1'b0;
-            group_even_first[g] = 1'b0;
-            for (integer b = 0; b < 16; b = b + 1) begin
-                group_even_first[g] = group_even_first[g] || (free_even[16*g+b] && !odd_below);
-                odd_below = odd_below || free_odd[16*g+b];
-            end
-            group_free[g] = (|free_even[16*g +: 16]) || (|free_odd[16*g +: 16]);
+            even_lowest_here[g] = !odd_group_below[g]
+                && (!odd_group_free[g] || (even_group_code[4*g +: 4] <= odd_group_code[4*g +: 4]));
+            odd_lowest_here[g] = !even_group_below[g]
+                && (!even_group_free[g] || (odd_group_code[4*g +: 4] < even_group_code[4*g +: 4]));
         end
     end
 
-    always @(*) begin
-        even_lower = 1'b0;
-        group_seen = 1'b0;
-        for (integer g = 0; g < 32; g = g + 1) begin
-            if (group_free[g] && !group_seen) begin
-                even_lower = group_even_first[g];
-            end
-            group_seen = group_seen || group_free[g];
-        end
-    end
+    wire         even_lower = |(even_first_group & even_lowest_here);
 
     // append start
     // A request of n descriptors becomes a pair, then a pair or a single. A pair takes the lowest
@@ -180,10 +185,12 @@ module dci_alloc (
     wire         pair_odd = need_pair && !mixed && !even_first_valid;
     wire         single_even = !need_pair && even_lower;
 
-    wire         take_even_first = start && ((need_pair && (mixed || pair_even)) || single_even);
-    wire         take_even_second = start && pair_even;
-    wire         take_odd_first = start && ((need_pair && (mixed || pair_odd)) || (!need_pair && !single_even));
-    wire         take_odd_second = start && pair_odd;
+    // A pair takes the first slot of every half that has one, and the second of a half only when
+    // the other half has none. Inside the finder the first take is masked by the first group.
+    assign take_even_first = {32{start}} & ({32{need_pair}} | even_lowest_here);
+    assign take_even_second = start && pair_even;
+    assign take_odd_first = {32{start}} & ({32{need_pair}} | odd_lowest_here);
+    assign take_odd_second = start && pair_odd;
 
     wire [1:0]   slots_taken = start ? (need_pair ? 2'd2 : 2'd1) : 2'd0;
 
@@ -203,9 +210,6 @@ module dci_alloc (
         .index  (free_slot[9:1]),
         .onehot (freed_odd)
     );
-
-    wire [511:0] taken_even = ({512{take_even_first}} & even_first_onehot) | ({512{take_even_second}} & even_second_onehot);
-    wire [511:0] taken_odd = ({512{take_odd_first}} & odd_first_onehot) | ({512{take_odd_second}} & odd_second_onehot);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -241,10 +245,16 @@ module dci_alloc (
         append_a_lower <= even_lower;
         if (pair_odd || (!need_pair && !single_even)) begin
             append_slot_a <= {odd_first, 1'b1};
-            append_slot_b <= {odd_second, 1'b1};
         end else begin
             append_slot_a <= {even_first, 1'b0};
-            append_slot_b <= mixed ? {odd_first, 1'b1} : {even_second, 1'b0};
+        end
+        // the second slot is used by pairs alone, so its select leaves out the single's choice
+        if (pair_odd) begin
+            append_slot_b <= {odd_second, 1'b1};
+        end else if (mixed) begin
+            append_slot_b <= {odd_first, 1'b1};
+        end else begin
+            append_slot_b <= {even_second, 1'b0};
         end
     end
 
