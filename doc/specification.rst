@@ -218,11 +218,10 @@ Pacing and scheduling
 A divider counts core cycles, and the wheel pointer ``WHEEL_PTR`` advances by
 one slot, modulo 32, at the end of every cycle in which the count has reached
 ``WHEEL_GRAN``. The count then restarts at 0. For a release of queue ``q``, W1
-reads ``level[q]``, and W2 reads ``d = DELAY[level[q]]`` and ``CTRL.PACE_EN``.
-The level is read one stage ahead of the delay, through row lines decoded from
-the W1 queue, so that W2 holds only the 16-entry table and the sum. When
-``PACE_EN`` is 0 or
-``d`` is 0, ``q`` stays due. Otherwise W3 arms ``q`` with the due slot
+reads the levels of the 16 queues of ``q``'s group, and W2 selects
+``level[q]`` among them and reads ``d = DELAY[level[q]]`` and ``CTRL.PACE_EN``.
+The 512-way level read is thus split over two stages. When ``PACE_EN`` is 0
+or ``d`` is 0, ``q`` stays due. Otherwise W3 arms ``q`` with the due slot
 ``(WHEEL_PTR + d) mod 32``, taking the pointer of its own cycle. The sum is
 formed in W2 from the pointer and the divider's step of that cycle, which give
 the pointer of W3, and is registered, so the 512 due-slot rows load from a

@@ -91,33 +91,30 @@ module dci_sched (
     end
 
     // reschedule on release
-    // The level is read in W1 through predecoded row lines, which leaves W2 the delay table and
-    // the sum. The due slot is formed in W2 from the pointer that W3 will see, so the 512 due-slot
-    // rows load straight from a flop.
-    wire [511:0] level_read_row;
-    reg  [511:0] level_read_bit [0:3];
-
-    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_level_read_decode (
-        .enable (1'b1),
-        .index  (pick_queue),
-        .onehot (level_read_row)
-    );
+    // W1 reads the 16 levels of the queue's group through the decoded upper queue bits, and W2
+    // picks one by the lower bits before the delay table and the sum. The due slot is formed in
+    // W2 from the pointer that W3 will see, so the 512 due-slot rows load straight from a flop.
+    reg  [31:0]  level_group_row;
+    reg  [31:0]  level_read_bit [0:63];
 
     always @(*) begin
-        for (integer b = 0; b < 4; b = b + 1) begin
-            for (integer q = 0; q < 512; q = q + 1) begin
-                level_read_bit[b][q] = level_read_row[q] && level[4*q+b];
+        for (integer g = 0; g < 32; g = g + 1) begin
+            level_group_row[g] = (pick_queue[8:4] == g[4:0]);
+        end
+        for (integer i = 0; i < 64; i = i + 1) begin
+            for (integer g = 0; g < 32; g = g + 1) begin
+                level_read_bit[i][g] = level_group_row[g] && level[64*g+i];
             end
         end
     end
 
-    wire [3:0] level_read = {|level_read_bit[3], |level_read_bit[2], |level_read_bit[1], |level_read_bit[0]};
-
     reg        w2_valid;
-    reg  [3:0] w2_level;
+    reg  [63:0] w2_group_levels;
+    reg  [3:0] w2_member;
     reg  [4:0] release_slot;
     reg        release_paced;
 
+    wire [3:0] w2_level = w2_group_levels[4*w2_member +: 4];
     wire [4:0] w2_delay = delay_table[5*w2_level +: 5];
 
     always @(posedge clk) begin
@@ -126,7 +123,10 @@ module dci_sched (
         end else begin
             w2_valid <= pick_valid;
         end
-        w2_level <= level_read;
+        for (integer i = 0; i < 64; i = i + 1) begin
+            w2_group_levels[i] <= |level_read_bit[i];
+        end
+        w2_member <= pick_queue[3:0];
         release_slot <= wheel_ptr + {4'd0, step} + w2_delay;
         release_paced <= w2_valid && pace_enable && (w2_delay != 5'd0);
     end
