@@ -78,13 +78,18 @@ The free map is split into an even and an odd half. Each half has its own
 512-bit two-level find-first (32 groups of 16) that yields its two lowest free
 slots. Both levels find the free slots below each position by prefix doubling,
 so the search is logarithmic in depth. Whether the lowest free slot of all is
-even is decided per group from the two halves' group results. A pair takes the
-lowest even and the lowest odd slot, or both from one half when the other has
-none. A single takes the lowest free slot. The slots of an append leave the map
-at the end of the cycle after its start, and the search masks them in that
-cycle, decoded from the registered append. The start therefore waits for the
-list's link check without reaching the 1,024 map bits. A slot freed by W3 can
-be taken in the next cycle.
+even is decided per group from the two halves' group results, and the take
+enables of an append meet the map at group level. A pair takes the lowest even
+and the lowest odd slot, or both from one half when the other has none. A single
+takes the lowest free slot. The map is cleared in the cycle in which an append
+starts, and a slot freed by W3 can be taken in the next cycle.
+
+The list's link check (below) arrives late in the cycle, so the map is cleared
+without waiting for it. When the check holds an append back, its slots are
+already out of the map, and the append keeps them in its registers and starts
+with them in the next cycle, in which the check can't hold because A0 is empty.
+A slot that W3 frees in the held-back cycle is then taken one cycle later than
+otherwise.
 
 The ring order of a pair is chosen in append stage A1 from the tail parity,
 not from the tail read. For a non-empty queue and a pair of both parities,

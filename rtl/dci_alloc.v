@@ -98,47 +98,63 @@ module dci_alloc (
     wire [8:0]   even_first;
     wire [8:0]   even_second;
     wire [31:0]  even_first_group;
+    wire [31:0]  even_group_free;
+    wire [31:0]  even_group_below;
     wire [127:0] even_group_code;
+    wire [511:0] taken_even;
     wire         odd_first_valid;
     wire [8:0]   odd_first;
     wire [8:0]   odd_second;
     wire [31:0]  odd_group_free;
     wire [31:0]  odd_group_below;
     wire [127:0] odd_group_code;
-    wire [511:0] search_even;
-    wire [511:0] search_odd;
+    wire [511:0] taken_odd;
+    wire [31:0]  take_even_first;
+    wire         take_even_second;
+    wire [31:0]  take_odd_first;
+    wire         take_odd_second;
 
     dci_find_two u_find_even (
-        .request      (search_even),
+        .request      (free_even),
+        .first_take   (take_even_first),
+        .second_take  (take_even_second),
         .first_valid  (even_first_valid),
         .first_index  (even_first),
         .second_index (even_second),
         .first_group  (even_first_group),
-        .group_free   (),
-        .group_below  (),
-        .group_code   (even_group_code)
+        .group_free   (even_group_free),
+        .group_below  (even_group_below),
+        .group_code   (even_group_code),
+        .taken        (taken_even)
     );
 
     dci_find_two u_find_odd (
-        .request      (search_odd),
+        .request      (free_odd),
+        .first_take   (take_odd_first),
+        .second_take  (take_odd_second),
         .first_valid  (odd_first_valid),
         .first_index  (odd_first),
         .second_index (odd_second),
         .first_group  (),
         .group_free   (odd_group_free),
         .group_below  (odd_group_below),
-        .group_code   (odd_group_code)
+        .group_code   (odd_group_code),
+        .taken        (taken_odd)
     );
 
-    // lowest free slot of all is even
+    // lowest free slot of all, per group
     // Even and odd group g hold the same 32 slots, so the even first slot of group g is the lowest
-    // of all when the odd half has nothing below group g and nothing lower in it.
+    // of all when the odd half has nothing below group g and nothing lower in it. Each group
+    // decides alone, and a single's take reaches the map without a 32-way decision.
     reg  [31:0]  even_lowest_here;
+    reg  [31:0]  odd_lowest_here;
 
     always @(*) begin
         for (integer g = 0; g < 32; g = g + 1) begin
             even_lowest_here[g] = !odd_group_below[g]
                 && (!odd_group_free[g] || (even_group_code[4*g +: 4] <= odd_group_code[4*g +: 4]));
+            odd_lowest_here[g] = !even_group_below[g]
+                && (!even_group_free[g] || (odd_group_code[4*g +: 4] < even_group_code[4*g +: 4]));
         end
     end
 
@@ -164,9 +180,24 @@ module dci_alloc (
 
     // The cycle after a pair from one half whose links fall in one table stays empty, because
     // the list writes the second link then.
-    wire         start = (request_count != 3'd0) && (tag_space != 3'd0) && !link_conflict && slots_ok;
+    // The list's link check comes late, so the map is cleared without it. An append that the
+    // check holds back keeps its slots in its registers and starts with them in the next cycle,
+    // in which no check can hold, because the list has no append in A0.
+    reg          replay;
+
+    wire         start_ready = (request_count != 3'd0) && (tag_space != 3'd0) && slots_ok;
+    wire         start = start_ready && !link_conflict;
+    wire         take = start_ready && !replay;
+    wire         pair_even = need_pair && !mixed && even_first_valid;
     wire         pair_odd = need_pair && !mixed && !even_first_valid;
     wire         single_even = !need_pair && even_lower;
+
+    // A pair takes the first slot of every half that has one, and the second of a half only when
+    // the other half has none. Inside the finder the first take is masked by the first group.
+    assign take_even_first = {32{take}} & ({32{need_pair}} | even_lowest_here);
+    assign take_even_second = take && pair_even;
+    assign take_odd_first = {32{take}} & ({32{need_pair}} | odd_lowest_here);
+    assign take_odd_second = take && pair_odd;
 
     wire [1:0]   slots_taken = start ? (need_pair ? 2'd2 : 2'd1) : 2'd0;
 
@@ -187,58 +218,25 @@ module dci_alloc (
         .onehot (freed_odd)
     );
 
-    // slots of the previous append
-    // They leave the map one cycle after their start and are masked from the search until then,
-    // so the start decision, which waits for the list's link check, drives no map bit.
-    wire [511:0] held_even_a;
-    wire [511:0] held_even_b;
-    wire [511:0] held_odd_a;
-    wire [511:0] held_odd_b;
-
-    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_held_even_a (
-        .enable (append_valid && !append_slot_a[0]),
-        .index  (append_slot_a[9:1]),
-        .onehot (held_even_a)
-    );
-
-    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_held_even_b (
-        .enable (append_valid && append_pair && !append_slot_b[0]),
-        .index  (append_slot_b[9:1]),
-        .onehot (held_even_b)
-    );
-
-    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_held_odd_a (
-        .enable (append_valid && append_slot_a[0]),
-        .index  (append_slot_a[9:1]),
-        .onehot (held_odd_a)
-    );
-
-    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_held_odd_b (
-        .enable (append_valid && append_pair && append_slot_b[0]),
-        .index  (append_slot_b[9:1]),
-        .onehot (held_odd_b)
-    );
-
-    assign search_even = free_even & ~held_even_a & ~held_even_b;
-    assign search_odd = free_odd & ~held_odd_a & ~held_odd_b;
-
     always @(posedge clk) begin
         if (reset) begin
             free_even <= {512{1'b1}};
             free_odd <= {512{1'b1}};
         end else begin
-            free_even <= freed_even | search_even;
-            free_odd <= freed_odd | search_odd;
+            free_even <= freed_even | (free_even & ~taken_even);
+            free_odd <= freed_odd | (free_odd & ~taken_odd);
         end
     end
 
     always @(posedge clk) begin
         if (reset) begin
             append_valid <= 1'b0;
+            replay <= 1'b0;
             second_part <= 1'b0;
             free_slots <= 11'd1024;
         end else begin
             append_valid <= start;
+            replay <= replay ? !start : (take && link_conflict);
             if (start) begin
                 second_part <= !last_append;
             end
@@ -251,21 +249,23 @@ module dci_alloc (
         for (integer b = 0; b < 16; b = b + 1) begin
             append_member[b] <= (head_queue[3:0] == b[3:0]);
         end
-        append_pair <= need_pair;
-        append_same_half <= !mixed;
-        append_a_lower <= even_lower;
-        if (pair_odd || (!need_pair && !single_even)) begin
-            append_slot_a <= {odd_first, 1'b1};
-        end else begin
-            append_slot_a <= {even_first, 1'b0};
-        end
-        // the second slot is used by pairs alone, so its select leaves out the single's choice
-        if (pair_odd) begin
-            append_slot_b <= {odd_second, 1'b1};
-        end else if (mixed) begin
-            append_slot_b <= {odd_first, 1'b1};
-        end else begin
-            append_slot_b <= {even_second, 1'b0};
+        if (!replay) begin
+            append_pair <= need_pair;
+            append_same_half <= !mixed;
+            append_a_lower <= even_lower;
+            if (pair_odd || (!need_pair && !single_even)) begin
+                append_slot_a <= {odd_first, 1'b1};
+            end else begin
+                append_slot_a <= {even_first, 1'b0};
+            end
+            // the second slot is used by pairs alone, so its select leaves out the single's choice
+            if (pair_odd) begin
+                append_slot_b <= {odd_second, 1'b1};
+            end else if (mixed) begin
+                append_slot_b <= {odd_first, 1'b1};
+            end else begin
+                append_slot_b <= {even_second, 1'b0};
+            end
         end
     end
 

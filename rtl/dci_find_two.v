@@ -5,19 +5,24 @@ module dci_find_two #(
     parameter LOW_BITS = 4
 ) (
     input  wire [GROUPS*GROUP_SIZE-1:0]   request,
+    input  wire [GROUPS-1:0]              first_take,
+    input  wire                           second_take,
     output wire                           first_valid,
     output wire [GROUP_BITS+LOW_BITS-1:0] first_index,
     output wire [GROUP_BITS+LOW_BITS-1:0] second_index,
     output wire [GROUPS-1:0]              first_group,
     output wire [GROUPS-1:0]              group_free,
     output wire [GROUPS-1:0]              group_below,
-    output wire [GROUPS*LOW_BITS-1:0]     group_code
+    output wire [GROUPS*LOW_BITS-1:0]     group_code,
+    output wire [GROUPS*GROUP_SIZE-1:0]   taken
 );
 
     // Every count below is a prefix of (one or more, two or more) formed by doubling, so each
     // search is logarithmic in depth rather than a chain through the group or the map.
 
     // lowest and second lowest within each group
+    wire [GROUPS*GROUP_SIZE-1:0] lowest;
+    wire [GROUPS*GROUP_SIZE-1:0] second;
     wire [GROUPS*LOW_BITS-1:0]   lowest_code;
     wire [GROUPS*LOW_BITS-1:0]   second_code;
     wire [GROUPS-1:0]            group_any;
@@ -55,6 +60,8 @@ module dci_find_two #(
                 end
             end
 
+            assign lowest[group*GROUP_SIZE +: GROUP_SIZE] = member_lowest;
+            assign second[group*GROUP_SIZE +: GROUP_SIZE] = member_second;
             assign lowest_code[group*LOW_BITS +: LOW_BITS] = code_lowest;
             assign second_code[group*LOW_BITS +: LOW_BITS] = code_second;
             assign group_any[group] = any_up[GROUP_SIZE-1];
@@ -87,6 +94,8 @@ module dci_find_two #(
     end
 
     // the first group holds the lowest, and the second lowest too when it holds two
+    // The take enables meet the 512 bits at group level. The first take comes per group, so the
+    // user can form it from group-local terms and no late decision has to reach all 32 groups.
     reg [GROUPS-1:0] first_in_group;
     reg [GROUPS-1:0] second_in_first;
     reg [GROUPS-1:0] second_in_next;
@@ -94,12 +103,16 @@ module dci_find_two #(
     reg [GROUP_BITS+LOW_BITS-1:0] second_term [0:GROUPS-1];
     reg [GROUPS-1:0] first_bit [0:GROUP_BITS+LOW_BITS-1];
     reg [GROUPS-1:0] second_bit [0:GROUP_BITS+LOW_BITS-1];
+    reg [GROUPS*GROUP_SIZE-1:0] taken_mask;
 
     always @(*) begin
         for (integer g = 0; g < GROUPS; g = g + 1) begin
             first_in_group[g] = group_any[g] && !one_below[g];
             second_in_first[g] = group_two[g] && !one_below[g];
             second_in_next[g] = group_any[g] && one_below[g] && !two_below[g];
+            taken_mask[g*GROUP_SIZE +: GROUP_SIZE] = ({GROUP_SIZE{(first_take[g] || second_take) && !one_below[g]}} & lowest[g*GROUP_SIZE +: GROUP_SIZE])
+                | ({GROUP_SIZE{second_take && !one_below[g]}} & second[g*GROUP_SIZE +: GROUP_SIZE])
+                | ({GROUP_SIZE{second_take && one_below[g] && !two_below[g]}} & lowest[g*GROUP_SIZE +: GROUP_SIZE]);
             first_term[g] = first_in_group[g] ? {g[GROUP_BITS-1:0], lowest_code[g*LOW_BITS +: LOW_BITS]} : {(GROUP_BITS+LOW_BITS){1'b0}};
             second_term[g] = ({(GROUP_BITS+LOW_BITS){second_in_first[g]}} & {g[GROUP_BITS-1:0], second_code[g*LOW_BITS +: LOW_BITS]})
                 | ({(GROUP_BITS+LOW_BITS){second_in_next[g]}} & {g[GROUP_BITS-1:0], lowest_code[g*LOW_BITS +: LOW_BITS]});
@@ -123,5 +136,6 @@ module dci_find_two #(
     assign group_free = group_any;
     assign group_below = one_below;
     assign group_code = lowest_code;
+    assign taken = taken_mask;
 
 endmodule
