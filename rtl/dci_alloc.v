@@ -59,11 +59,19 @@ module dci_alloc (
     end
 
     // request queue
+    // The head entry is also kept in its own register, so the append start needs no read
+    // multiplexer. The pop, which waits for the list's link check, only selects the next head.
     reg  [10:0]  request [0:3];
+    reg  [10:0]  request_head;
     reg  [1:0]   request_read;
     reg  [1:0]   request_write;
     reg  [2:0]   request_count;
     wire         request_pop;
+
+    wire [10:0]  request_in = {fetch_queue_in, fetch_count_in};
+    wire [10:0]  head_after_pop = (request_count > 3'd1) ? request[request_read + 2'd1] : request_in;
+    wire [10:0]  head_kept = (request_count != 3'd0) ? request_head : request_in;
+    wire [2:0]   request_count_in = request_count + {2'd0, fetch_taken};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -71,13 +79,18 @@ module dci_alloc (
             request_write <= 2'd0;
             request_count <= 3'd0;
         end else begin
-            request_read <= request_read + {1'b0, request_pop};
+            if (request_pop) begin
+                request_read <= request_read + 2'd1;
+                request_count <= request_count_in - 3'd1;
+            end else begin
+                request_count <= request_count_in;
+            end
             request_write <= request_write + {1'b0, fetch_taken};
-            request_count <= request_count + {2'd0, fetch_taken} - {2'd0, request_pop};
         end
         if (fetch_taken) begin
-            request[request_write] <= {fetch_queue_in, fetch_count_in};
+            request[request_write] <= request_in;
         end
+        request_head <= request_pop ? head_after_pop : head_kept;
     end
 
     // The count leaves out this cycle's pop and takes a transfer to be under way whenever
@@ -167,8 +180,8 @@ module dci_alloc (
     reg          second_part;
     reg  [2:0]   tag_space;
 
-    wire [8:0]   head_queue = request[request_read][10:2];
-    wire [1:0]   head_count = request[request_read][1:0];
+    wire [8:0]   head_queue = request_head[10:2];
+    wire [1:0]   head_count = request_head[1:0];
     wire         need_pair = second_part ? (head_count == 2'd3) : (head_count != 2'd0);
     wire         last_append = second_part || (head_count < 2'd2);
 
@@ -199,7 +212,8 @@ module dci_alloc (
     assign take_odd_first = {32{take}} & ({32{need_pair}} | odd_lowest_here);
     assign take_odd_second = take && pair_odd;
 
-    wire [1:0]   slots_taken = start ? (need_pair ? 2'd2 : 2'd1) : 2'd0;
+    // counts formed ahead of the start, which only selects
+    wire [10:0]  free_slots_kept = free_slots + {10'd0, free_valid};
 
     assign request_pop = start && last_append;
 
@@ -239,8 +253,10 @@ module dci_alloc (
             replay <= replay ? !start : (take && link_conflict);
             if (start) begin
                 second_part <= !last_append;
+                free_slots <= free_slots_kept - (need_pair ? 11'd2 : 11'd1);
+            end else begin
+                free_slots <= free_slots_kept;
             end
-            free_slots <= free_slots - {9'd0, slots_taken} + {10'd0, free_valid};
         end
         append_queue <= head_queue;
         for (integer g = 0; g < 32; g = g + 1) begin
@@ -278,6 +294,7 @@ module dci_alloc (
 
     wire         tag_load = !tag_valid || tag_ready;
     wire         tag_pop = tag_load && (tag_count != 3'd0);
+    wire [2:0]   tag_space_kept = tag_space + {2'd0, tag_pop};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -289,7 +306,7 @@ module dci_alloc (
             tag_read <= tag_read + {1'b0, tag_pop};
             tag_write_position <= tag_write_position + {1'b0, tag_write};
             tag_count <= tag_count + {2'd0, tag_write} - {2'd0, tag_pop};
-            tag_space <= tag_space - {2'd0, start} + {2'd0, tag_pop};
+            tag_space <= start ? (tag_space_kept - 3'd1) : tag_space_kept;
         end
     end
 

@@ -92,8 +92,10 @@ module dci_sched (
 
     // reschedule on release
     // W1 reads the 16 levels of the queue's group through the decoded upper queue bits, and W2
-    // picks one by the lower bits before the delay table and the sum. The due slot is formed in
-    // W2 from the pointer that W3 will see, so the 512 due-slot rows load straight from a flop.
+    // picks one by the lower bits before the delay table and the sum. The lower bits are
+    // registered decoded, which also keeps them apart from the list's copy of the W2 queue. The
+    // due slot is formed in W2 from the pointer that W3 will see, so the 512 due-slot rows load
+    // straight from a flop.
     reg  [31:0]  level_group_row;
     reg  [31:0]  level_read_bit [0:63];
 
@@ -110,11 +112,21 @@ module dci_sched (
 
     reg        w2_valid;
     reg  [63:0] w2_group_levels;
-    reg  [3:0] w2_member;
+    reg  [15:0] w2_member;
     reg  [4:0] release_slot;
     reg        release_paced;
 
-    wire [3:0] w2_level = w2_group_levels[4*w2_member +: 4];
+    reg  [15:0] w2_level_bit [0:3];
+
+    always @(*) begin
+        for (integer j = 0; j < 4; j = j + 1) begin
+            for (integer b = 0; b < 16; b = b + 1) begin
+                w2_level_bit[j][b] = w2_member[b] && w2_group_levels[4*b+j];
+            end
+        end
+    end
+
+    wire [3:0] w2_level = {|w2_level_bit[3], |w2_level_bit[2], |w2_level_bit[1], |w2_level_bit[0]};
     wire [4:0] w2_delay = delay_table[5*w2_level +: 5];
 
     always @(posedge clk) begin
@@ -126,7 +138,9 @@ module dci_sched (
         for (integer i = 0; i < 64; i = i + 1) begin
             w2_group_levels[i] <= |level_read_bit[i];
         end
-        w2_member <= pick_queue[3:0];
+        for (integer b = 0; b < 16; b = b + 1) begin
+            w2_member[b] <= (pick_queue[3:0] == b[3:0]);
+        end
         release_slot <= wheel_ptr + {4'd0, step} + w2_delay;
         release_paced <= w2_valid && pace_enable && (w2_delay != 5'd0);
     end
