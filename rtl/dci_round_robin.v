@@ -11,95 +11,123 @@ module dci_round_robin #(
     output wire [GROUPS*GROUP_SIZE-1:0]   grant_onehot
 );
 
+    // Every find-first below takes the requests below each position by prefix doubling, so the
+    // search is logarithmic in depth rather than a chain through the group or the 32 groups.
+
     wire [GROUP_BITS-1:0] last_group = last[GROUP_BITS+LOW_BITS-1:LOW_BITS];
     wire [LOW_BITS-1:0]   last_low = last[LOW_BITS-1:0];
 
-    // requests above the last grant
-    reg [GROUPS*GROUP_SIZE-1:0] upper;
+    // lowest request above the last grant and lowest of all, within each group
+    wire [GROUPS*GROUP_SIZE-1:0] upper_candidate;
+    wire [GROUPS*GROUP_SIZE-1:0] any_candidate;
+    wire [GROUPS*LOW_BITS-1:0]   upper_code;
+    wire [GROUPS*LOW_BITS-1:0]   any_code;
+    wire [GROUPS-1:0]            group_upper;
+    wire [GROUPS-1:0]            group_any;
 
-    always @(*) begin
-        for (integer g = 0; g < GROUPS; g = g + 1) begin
-            for (integer b = 0; b < GROUP_SIZE; b = b + 1) begin
-                upper[g*GROUP_SIZE+b] = request[g*GROUP_SIZE+b]
-                    && ((g[GROUP_BITS-1:0] > last_group) || ((g[GROUP_BITS-1:0] == last_group) && (b[LOW_BITS-1:0] > last_low)));
-            end
-        end
-    end
+    genvar group;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : group_search
+            wire [GROUP_SIZE-1:0] member = request[group*GROUP_SIZE +: GROUP_SIZE];
+            reg  [GROUP_SIZE-1:0] member_upper;
+            reg  [GROUP_SIZE-1:0] upper_up;
+            reg  [GROUP_SIZE-1:0] any_up;
+            reg  [GROUP_SIZE-1:0] lowest_upper;
+            reg  [GROUP_SIZE-1:0] lowest_any;
+            reg  [LOW_BITS-1:0]   code_upper;
+            reg  [LOW_BITS-1:0]   code_any;
+            reg  [GROUP_SIZE-1:0] code_mask;
 
-    reg [GROUPS-1:0] group_any;
-    reg [GROUPS-1:0] group_upper;
-
-    always @(*) begin
-        for (integer g = 0; g < GROUPS; g = g + 1) begin
-            group_any[g] = |request[g*GROUP_SIZE +: GROUP_SIZE];
-            group_upper[g] = |upper[g*GROUP_SIZE +: GROUP_SIZE];
-        end
-    end
-
-    // both searches run in full and the wrap only selects their results, to keep the wrap
-    // decision off the 512 priority chains
-    reg [GROUP_SIZE-1:0] upper_candidate [0:GROUPS-1];
-    reg [GROUP_SIZE-1:0] any_candidate [0:GROUPS-1];
-    reg [LOW_BITS-1:0]   upper_code [0:GROUPS-1];
-    reg [LOW_BITS-1:0]   any_code [0:GROUPS-1];
-    reg                  upper_seen;
-    reg                  any_seen;
-
-    always @(*) begin
-        for (integer g = 0; g < GROUPS; g = g + 1) begin
-            upper_seen = 1'b0;
-            any_seen = 1'b0;
-            upper_code[g] = {LOW_BITS{1'b0}};
-            any_code[g] = {LOW_BITS{1'b0}};
-            for (integer b = 0; b < GROUP_SIZE; b = b + 1) begin
-                upper_candidate[g][b] = upper[g*GROUP_SIZE+b] && !upper_seen;
-                any_candidate[g][b] = request[g*GROUP_SIZE+b] && !any_seen;
-                if (upper_candidate[g][b]) begin
-                    upper_code[g] = upper_code[g] | b[LOW_BITS-1:0];
+            always @(*) begin
+                for (integer b = 0; b < GROUP_SIZE; b = b + 1) begin
+                    member_upper[b] = member[b] && ((group > last_group)
+                        || ((group == last_group) && (b[LOW_BITS-1:0] > last_low)));
                 end
-                if (any_candidate[g][b]) begin
-                    any_code[g] = any_code[g] | b[LOW_BITS-1:0];
+                upper_up = member_upper;
+                any_up = member;
+                for (integer d = 1; d < GROUP_SIZE; d = d * 2) begin
+                    for (integer b = GROUP_SIZE - 1; b >= d; b = b - 1) begin
+                        upper_up[b] = upper_up[b] || upper_up[b-d];
+                        any_up[b] = any_up[b] || any_up[b-d];
+                    end
                 end
-                upper_seen = upper_seen || upper[g*GROUP_SIZE+b];
-                any_seen = any_seen || request[g*GROUP_SIZE+b];
+                lowest_upper = member_upper & ~{upper_up[GROUP_SIZE-2:0], 1'b0};
+                lowest_any = member & ~{any_up[GROUP_SIZE-2:0], 1'b0};
+                for (integer k = 0; k < LOW_BITS; k = k + 1) begin
+                    for (integer b = 0; b < GROUP_SIZE; b = b + 1) begin
+                        code_mask[b] = b[k];
+                    end
+                    code_upper[k] = |(lowest_upper & code_mask);
+                    code_any[k] = |(lowest_any & code_mask);
+                end
             end
-        end
-    end
 
-    reg [GROUPS-1:0]            upper_group;
-    reg [GROUPS-1:0]            any_group;
-    reg [GROUP_BITS+LOW_BITS-1:0] upper_index;
-    reg [GROUP_BITS+LOW_BITS-1:0] any_index;
-    reg [GROUPS*GROUP_SIZE-1:0] upper_onehot;
-    reg [GROUPS*GROUP_SIZE-1:0] any_onehot;
-    reg                         upper_group_seen;
-    reg                         any_group_seen;
+            assign upper_candidate[group*GROUP_SIZE +: GROUP_SIZE] = lowest_upper;
+            assign any_candidate[group*GROUP_SIZE +: GROUP_SIZE] = lowest_any;
+            assign upper_code[group*LOW_BITS +: LOW_BITS] = code_upper;
+            assign any_code[group*LOW_BITS +: LOW_BITS] = code_any;
+            assign group_upper[group] = upper_up[GROUP_SIZE-1];
+            assign group_any[group] = any_up[GROUP_SIZE-1];
+        end
+    endgenerate
+
+    // first group holding a request above the last grant, and first of all
+    reg [GROUPS-1:0] upper_group_up;
+    reg [GROUPS-1:0] any_group_up;
+    reg [GROUPS-1:0] upper_group;
+    reg [GROUPS-1:0] any_group;
 
     always @(*) begin
-        upper_group_seen = 1'b0;
-        any_group_seen = 1'b0;
-        upper_index = {(GROUP_BITS+LOW_BITS){1'b0}};
-        any_index = {(GROUP_BITS+LOW_BITS){1'b0}};
+        upper_group_up = group_upper;
+        any_group_up = group_any;
+        for (integer d = 1; d < GROUPS; d = d * 2) begin
+            for (integer g = GROUPS - 1; g >= d; g = g - 1) begin
+                upper_group_up[g] = upper_group_up[g] || upper_group_up[g-d];
+                any_group_up[g] = any_group_up[g] || any_group_up[g-d];
+            end
+        end
+        upper_group = group_upper & ~{upper_group_up[GROUPS-2:0], 1'b0};
+        any_group = group_any & ~{any_group_up[GROUPS-2:0], 1'b0};
+    end
+
+    reg [GROUPS-1:0]                upper_bit [0:GROUP_BITS+LOW_BITS-1];
+    reg [GROUPS-1:0]                any_bit [0:GROUP_BITS+LOW_BITS-1];
+    reg [GROUPS*GROUP_SIZE-1:0]     upper_onehot;
+    reg [GROUPS*GROUP_SIZE-1:0]     any_onehot;
+
+    always @(*) begin
         for (integer g = 0; g < GROUPS; g = g + 1) begin
-            upper_group[g] = group_upper[g] && !upper_group_seen;
-            any_group[g] = group_any[g] && !any_group_seen;
-            upper_group_seen = upper_group_seen || group_upper[g];
-            any_group_seen = any_group_seen || group_any[g];
-            if (upper_group[g]) begin
-                upper_index = upper_index | {g[GROUP_BITS-1:0], upper_code[g]};
+            for (integer k = 0; k < GROUP_BITS + LOW_BITS; k = k + 1) begin
+                if (k < LOW_BITS) begin
+                    upper_bit[k][g] = upper_group[g] && upper_code[g*LOW_BITS+k];
+                    any_bit[k][g] = any_group[g] && any_code[g*LOW_BITS+k];
+                end else begin
+                    upper_bit[k][g] = upper_group[g] && g[k-LOW_BITS];
+                    any_bit[k][g] = any_group[g] && g[k-LOW_BITS];
+                end
             end
-            if (any_group[g]) begin
-                any_index = any_index | {g[GROUP_BITS-1:0], any_code[g]};
-            end
-            upper_onehot[g*GROUP_SIZE +: GROUP_SIZE] = upper_group[g] ? upper_candidate[g] : {GROUP_SIZE{1'b0}};
-            any_onehot[g*GROUP_SIZE +: GROUP_SIZE] = any_group[g] ? any_candidate[g] : {GROUP_SIZE{1'b0}};
+            upper_onehot[g*GROUP_SIZE +: GROUP_SIZE] = upper_group[g] ? upper_candidate[g*GROUP_SIZE +: GROUP_SIZE] : {GROUP_SIZE{1'b0}};
+            any_onehot[g*GROUP_SIZE +: GROUP_SIZE] = any_group[g] ? any_candidate[g*GROUP_SIZE +: GROUP_SIZE] : {GROUP_SIZE{1'b0}};
         end
     end
+
+    wire [GROUP_BITS+LOW_BITS-1:0] upper_index;
+    wire [GROUP_BITS+LOW_BITS-1:0] any_index;
+
+    genvar k;
+    generate
+        for (k = 0; k < GROUP_BITS + LOW_BITS; k = k + 1) begin : index_bit
+            assign upper_index[k] = |upper_bit[k];
+            assign any_index[k] = |any_bit[k];
+        end
+    endgenerate
 
     // wrap to the lowest request when none lies above
-    wire use_upper = |group_upper;
+    // Both searches run in full and the wrap only selects their results, to keep the wrap
+    // decision off the 512 priority chains.
+    wire use_upper = upper_group_up[GROUPS-1];
 
-    assign grant_valid = |group_any;
+    assign grant_valid = any_group_up[GROUPS-1];
     assign grant_index = use_upper ? upper_index : any_index;
     assign grant_onehot = use_upper ? upper_onehot : any_onehot;
 
