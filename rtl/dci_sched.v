@@ -73,20 +73,30 @@ module dci_sched (
     end
 
     // wheel
+    // The upper 256 due-slot compares take a second, inverted copy of the pointer and the step,
+    // which halves the fanout of each. The copy is inverted because synthesis would merge a
+    // plain one.
     reg  [15:0]  wheel_count;
     reg          wheel_step;
+    reg  [4:0]   wheel_ptr_inverted;
+    reg          wheel_step_inverted;
 
     wire step = (wheel_count >= wheel_gran);
+    wire [4:0] wheel_ptr_next = wheel_ptr + {4'd0, step};
 
     always @(posedge clk) begin
         if (reset) begin
             wheel_count <= 16'd0;
             wheel_step <= 1'b0;
             wheel_ptr <= 5'd0;
+            wheel_step_inverted <= 1'b1;
+            wheel_ptr_inverted <= 5'h1f;
         end else begin
             wheel_count <= step ? 16'd0 : wheel_count + 16'd1;
             wheel_step <= step;
-            wheel_ptr <= wheel_ptr + {4'd0, step};
+            wheel_ptr <= wheel_ptr_next;
+            wheel_step_inverted <= !step;
+            wheel_ptr_inverted <= ~wheel_ptr_next;
         end
     end
 
@@ -188,7 +198,8 @@ module dci_sched (
             wire release_hit = release_row[queue];
             wire arm_hit = release_row[queue] && release_paced;
             wire wake_hit = wake_row[0][queue] || wake_row[1][queue] || wake_row[2][queue] || wake_row[3][queue];
-            wire due_hit = wheel_step && (due_slot[5*queue +: 5] == wheel_ptr);
+            wire due_hit = (queue < 256) ? (wheel_step && (due_slot[5*queue +: 5] == wheel_ptr))
+                : (!wheel_step_inverted && (due_slot[5*queue +: 5] == ~wheel_ptr_inverted));
             wire level_hit = level_row[queue];
             wire level_clk;
             wire slot_clk;
