@@ -185,9 +185,9 @@ module dci_alloc (
     wire         need_pair = second_part ? (head_count == 2'd3) : (head_count != 2'd0);
     wire         last_append = second_part || (head_count < 2'd2);
 
-    // The free count equals the number of set bits in the map, so it tells whether the slots
-    // exist without waiting for the find-first. A pair that is not mixed then has two slots in
-    // the half that holds any.
+    // The free count equals the number of set bits in the map, except in a replay, which holds
+    // its slots already, so it tells whether the slots exist without waiting for the find-first.
+    // A pair that is not mixed then has two slots in the half that holds any.
     wire         mixed = even_first_valid && odd_first_valid;
     wire         slots_ok = need_pair ? (free_slots >= 11'd2) : (free_slots != 11'd0);
 
