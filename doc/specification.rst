@@ -78,10 +78,20 @@ and one of four two pairs. Every append produces exactly one tag transfer, with
 
 The free map is split into an even and an odd half. Each half has its own
 512-bit two-level find-first (32 groups of 16) that yields its two lowest free
-slots. A pair takes the lowest even and the lowest odd slot, or both from one
-half when the other has none. A single takes the lowest free slot. The map is
-cleared in the cycle in which an append starts, and a slot freed by W3 can be
-taken in the next cycle.
+slots. Both levels find the free slots below each position by prefix doubling,
+so the search is logarithmic in depth. Whether the lowest free slot of all is
+even is decided per group from the two halves' group results, and the take
+enables of an append meet the map at group level. A pair takes the lowest even
+and the lowest odd slot, or both from one half when the other has none. A single
+takes the lowest free slot. The map is cleared in the cycle in which an append
+starts, and a slot freed by W3 can be taken in the next cycle.
+
+The list's link check (below) arrives late in the cycle, so the map is cleared
+without waiting for it. When the check holds an append back, its slots are
+already out of the map, and the append keeps them in its registers and starts
+with them in the next cycle, in which the check can't hold because A0 is empty.
+A slot that W3 frees in the held-back cycle is then taken one cycle later than
+otherwise.
 
 The ring order of a pair is chosen in append stage A1 from the tail parity,
 not from the tail read. For a non-empty queue and a pair of both parities,
@@ -216,9 +226,11 @@ Pacing and scheduling
 
 A divider counts core cycles, and the wheel pointer ``WHEEL_PTR`` advances by
 one slot, modulo 32, at the end of every cycle in which the count has reached
-``WHEEL_GRAN``. The count then restarts at 0. For a release of queue ``q``, W2
-reads ``d = DELAY[level[q]]`` and ``CTRL.PACE_EN``. When ``PACE_EN`` is 0 or
-``d`` is 0, ``q`` stays due. Otherwise W3 arms ``q`` with the due slot
+``WHEEL_GRAN``. The count then restarts at 0. For a release of queue ``q``, W1
+reads the levels of the 16 queues of ``q``'s group, and W2 selects
+``level[q]`` among them and reads ``d = DELAY[level[q]]`` and ``CTRL.PACE_EN``.
+The 512-way level read is thus split over two stages. When ``PACE_EN`` is 0
+or ``d`` is 0, ``q`` stays due. Otherwise W3 arms ``q`` with the due slot
 ``(WHEEL_PTR + d) mod 32``, taking the pointer of its own cycle. The sum is
 formed in W2 from the pointer and the divider's step of that cycle, which give
 the pointer of W3, and is registered, so the 512 due-slot rows load from a
@@ -229,7 +241,7 @@ due. A queue that holds one descriptor at a time is therefore paced as strictly
 as a deep one.
 
 An occupancy event is held in the port registers for one cycle and then writes
-the queue's 4-bit level. A release whose W2 comes two or more cycles after the
+the queue's 4-bit level. A release whose W1 comes two or more cycles after the
 transfer uses the new level.
 
 W0 picks among the ready queues with a two-level round-robin arbiter (32 groups

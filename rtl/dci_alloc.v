@@ -59,11 +59,19 @@ module dci_alloc (
     end
 
     // request queue
+    // The head entry is also kept in its own register, so the append start needs no read
+    // multiplexer. The pop, which waits for the list's link check, only selects the next head.
     reg  [10:0]  request [0:3];
+    reg  [10:0]  request_head;
     reg  [1:0]   request_read;
     reg  [1:0]   request_write;
     reg  [2:0]   request_count;
     wire         request_pop;
+
+    wire [10:0]  request_in = {fetch_queue_in, fetch_count_in};
+    wire [10:0]  head_after_pop = (request_count > 3'd1) ? request[request_read + 2'd1] : request_in;
+    wire [10:0]  head_kept = (request_count != 3'd0) ? request_head : request_in;
+    wire [2:0]   request_count_in = request_count + {2'd0, fetch_taken};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -71,13 +79,18 @@ module dci_alloc (
             request_write <= 2'd0;
             request_count <= 3'd0;
         end else begin
-            request_read <= request_read + {1'b0, request_pop};
+            if (request_pop) begin
+                request_read <= request_read + 2'd1;
+                request_count <= request_count_in - 3'd1;
+            end else begin
+                request_count <= request_count_in;
+            end
             request_write <= request_write + {1'b0, fetch_taken};
-            request_count <= request_count + {2'd0, fetch_taken} - {2'd0, request_pop};
         end
         if (fetch_taken) begin
-            request[request_write] <= {fetch_queue_in, fetch_count_in};
+            request[request_write] <= request_in;
         end
+        request_head <= request_pop ? head_after_pop : head_kept;
     end
 
     // The count leaves out this cycle's pop and takes a transfer to be under way whenever
@@ -96,64 +109,69 @@ module dci_alloc (
 
     wire         even_first_valid;
     wire [8:0]   even_first;
-    wire [511:0] even_first_onehot;
     wire [8:0]   even_second;
-    wire [511:0] even_second_onehot;
+    wire [31:0]  even_first_group;
+    wire [31:0]  even_group_free;
+    wire [31:0]  even_group_below;
+    wire [127:0] even_group_code;
+    wire [511:0] taken_even;
     wire         odd_first_valid;
     wire [8:0]   odd_first;
-    wire [511:0] odd_first_onehot;
     wire [8:0]   odd_second;
-    wire [511:0] odd_second_onehot;
+    wire [31:0]  odd_group_free;
+    wire [31:0]  odd_group_below;
+    wire [127:0] odd_group_code;
+    wire [511:0] taken_odd;
+    wire [31:0]  take_even_first;
+    wire         take_even_second;
+    wire [31:0]  take_odd_first;
+    wire         take_odd_second;
 
     dci_find_two u_find_even (
-        .request       (free_even),
-        .first_valid   (even_first_valid),
-        .first_index   (even_first),
-        .first_onehot  (even_first_onehot),
-        .second_index  (even_second),
-        .second_onehot (even_second_onehot)
+        .request      (free_even),
+        .first_take   (take_even_first),
+        .second_take  (take_even_second),
+        .first_valid  (even_first_valid),
+        .first_index  (even_first),
+        .second_index (even_second),
+        .first_group  (even_first_group),
+        .group_free   (even_group_free),
+        .group_below  (even_group_below),
+        .group_code   (even_group_code),
+        .taken        (taken_even)
     );
 
     dci_find_two u_find_odd (
-        .request       (free_odd),
-        .first_valid   (odd_first_valid),
-        .first_index   (odd_first),
-        .first_onehot  (odd_first_onehot),
-        .second_index  (odd_second),
-        .second_onehot (odd_second_onehot)
+        .request      (free_odd),
+        .first_take   (take_odd_first),
+        .second_take  (take_odd_second),
+        .first_valid  (odd_first_valid),
+        .first_index  (odd_first),
+        .second_index (odd_second),
+        .first_group  (),
+        .group_free   (odd_group_free),
+        .group_below  (odd_group_below),
+        .group_code   (odd_group_code),
+        .taken        (taken_odd)
     );
 
-    // lowest free slot of all is even
-    // Even and odd group g hold the same 32 slots, so the lowest group with any free slot
-    // decides, and the encoded find-first indices stay off the clear path.
-    reg  [31:0]  group_even_first;
-    reg  [31:0]  group_free;
-    reg          odd_below;
-    reg          even_lower;
-    reg          group_seen;
+    // lowest free slot of all, per group
+    // Even and odd group g hold the same 32 slots, so the even first slot of group g is the lowest
+    // of all when the odd half has nothing below group g and nothing lower in it. Each group
+    // decides alone, and a single's take reaches the map without a 32-way decision.
+    reg  [31:0]  even_lowest_here;
+    reg  [31:0]  odd_lowest_here;
 
     always @(*) begin
         for (integer g = 0; g < 32; g = g + 1) begin
-            odd_below = 1'b0;
-            group_even_first[g] = 1'b0;
-            for (integer b = 0; b < 16; b = b + 1) begin
-                group_even_first[g] = group_even_first[g] || (free_even[16*g+b] && !odd_below);
-                odd_below = odd_below || free_odd[16*g+b];
-            end
-            group_free[g] = (|free_even[16*g +: 16]) || (|free_odd[16*g +: 16]);
+            even_lowest_here[g] = !odd_group_below[g]
+                && (!odd_group_free[g] || (even_group_code[4*g +: 4] <= odd_group_code[4*g +: 4]));
+            odd_lowest_here[g] = !even_group_below[g]
+                && (!even_group_free[g] || (odd_group_code[4*g +: 4] < even_group_code[4*g +: 4]));
         end
     end
 
-    always @(*) begin
-        even_lower = 1'b0;
-        group_seen = 1'b0;
-        for (integer g = 0; g < 32; g = g + 1) begin
-            if (group_free[g] && !group_seen) begin
-                even_lower = group_even_first[g];
-            end
-            group_seen = group_seen || group_free[g];
-        end
-    end
+    wire         even_lower = |(even_first_group & even_lowest_here);
 
     // append start
     // A request of n descriptors becomes a pair, then a pair or a single. A pair takes the lowest
@@ -162,30 +180,40 @@ module dci_alloc (
     reg          second_part;
     reg  [2:0]   tag_space;
 
-    wire [8:0]   head_queue = request[request_read][10:2];
-    wire [1:0]   head_count = request[request_read][1:0];
+    wire [8:0]   head_queue = request_head[10:2];
+    wire [1:0]   head_count = request_head[1:0];
     wire         need_pair = second_part ? (head_count == 2'd3) : (head_count != 2'd0);
     wire         last_append = second_part || (head_count < 2'd2);
 
-    // The free count equals the number of set bits in the map, so it tells whether the slots
-    // exist without waiting for the find-first. A pair that is not mixed then has two slots in
-    // the half that holds any.
+    // The free count equals the number of set bits in the map, except in a replay, which holds
+    // its slots already, so it tells whether the slots exist without waiting for the find-first.
+    // A pair that is not mixed then has two slots in the half that holds any.
     wire         mixed = even_first_valid && odd_first_valid;
     wire         slots_ok = need_pair ? (free_slots >= 11'd2) : (free_slots != 11'd0);
 
     // The cycle after a pair from one half whose links fall in one table stays empty, because
     // the list writes the second link then.
-    wire         start = (request_count != 3'd0) && (tag_space != 3'd0) && !link_conflict && slots_ok;
+    // The list's link check comes late, so the map is cleared without it. An append that the
+    // check holds back keeps its slots in its registers and starts with them in the next cycle,
+    // in which no check can hold, because the list has no append in A0.
+    reg          replay;
+
+    wire         start_ready = (request_count != 3'd0) && (tag_space != 3'd0) && slots_ok;
+    wire         start = start_ready && !link_conflict;
+    wire         take = start_ready && !replay;
     wire         pair_even = need_pair && !mixed && even_first_valid;
     wire         pair_odd = need_pair && !mixed && !even_first_valid;
     wire         single_even = !need_pair && even_lower;
 
-    wire         take_even_first = start && ((need_pair && (mixed || pair_even)) || single_even);
-    wire         take_even_second = start && pair_even;
-    wire         take_odd_first = start && ((need_pair && (mixed || pair_odd)) || (!need_pair && !single_even));
-    wire         take_odd_second = start && pair_odd;
+    // A pair takes the first slot of every half that has one, and the second of a half only when
+    // the other half has none. Inside the finder the first take is masked by the first group.
+    assign take_even_first = {32{take}} & ({32{need_pair}} | even_lowest_here);
+    assign take_even_second = take && pair_even;
+    assign take_odd_first = {32{take}} & ({32{need_pair}} | odd_lowest_here);
+    assign take_odd_second = take && pair_odd;
 
-    wire [1:0]   slots_taken = start ? (need_pair ? 2'd2 : 2'd1) : 2'd0;
+    // counts formed ahead of the start, which only selects
+    wire [10:0]  free_slots_kept = free_slots + {10'd0, free_valid};
 
     assign request_pop = start && last_append;
 
@@ -204,9 +232,6 @@ module dci_alloc (
         .onehot (freed_odd)
     );
 
-    wire [511:0] taken_even = ({512{take_even_first}} & even_first_onehot) | ({512{take_even_second}} & even_second_onehot);
-    wire [511:0] taken_odd = ({512{take_odd_first}} & odd_first_onehot) | ({512{take_odd_second}} & odd_second_onehot);
-
     always @(posedge clk) begin
         if (reset) begin
             free_even <= {512{1'b1}};
@@ -220,14 +245,18 @@ module dci_alloc (
     always @(posedge clk) begin
         if (reset) begin
             append_valid <= 1'b0;
+            replay <= 1'b0;
             second_part <= 1'b0;
             free_slots <= 11'd1024;
         end else begin
             append_valid <= start;
+            replay <= replay ? !start : (take && link_conflict);
             if (start) begin
                 second_part <= !last_append;
+                free_slots <= free_slots_kept - (need_pair ? 11'd2 : 11'd1);
+            end else begin
+                free_slots <= free_slots_kept;
             end
-            free_slots <= free_slots - {9'd0, slots_taken} + {10'd0, free_valid};
         end
         append_queue <= head_queue;
         for (integer g = 0; g < 32; g = g + 1) begin
@@ -236,15 +265,23 @@ module dci_alloc (
         for (integer b = 0; b < 16; b = b + 1) begin
             append_member[b] <= (head_queue[3:0] == b[3:0]);
         end
-        append_pair <= need_pair;
-        append_same_half <= !mixed;
-        append_a_lower <= even_lower;
-        if (pair_odd || (!need_pair && !single_even)) begin
-            append_slot_a <= {odd_first, 1'b1};
-            append_slot_b <= {odd_second, 1'b1};
-        end else begin
-            append_slot_a <= {even_first, 1'b0};
-            append_slot_b <= mixed ? {odd_first, 1'b1} : {even_second, 1'b0};
+        if (!replay) begin
+            append_pair <= need_pair;
+            append_same_half <= !mixed;
+            append_a_lower <= even_lower;
+            if (pair_odd || (!need_pair && !single_even)) begin
+                append_slot_a <= {odd_first, 1'b1};
+            end else begin
+                append_slot_a <= {even_first, 1'b0};
+            end
+            // the second slot is used by pairs alone, so its select leaves out the single's choice
+            if (pair_odd) begin
+                append_slot_b <= {odd_second, 1'b1};
+            end else if (mixed) begin
+                append_slot_b <= {odd_first, 1'b1};
+            end else begin
+                append_slot_b <= {even_second, 1'b0};
+            end
         end
     end
 
@@ -257,6 +294,7 @@ module dci_alloc (
 
     wire         tag_load = !tag_valid || tag_ready;
     wire         tag_pop = tag_load && (tag_count != 3'd0);
+    wire [2:0]   tag_space_kept = tag_space + {2'd0, tag_pop};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -268,7 +306,7 @@ module dci_alloc (
             tag_read <= tag_read + {1'b0, tag_pop};
             tag_write_position <= tag_write_position + {1'b0, tag_write};
             tag_count <= tag_count + {2'd0, tag_write} - {2'd0, tag_pop};
-            tag_space <= tag_space - {2'd0, start} + {2'd0, tag_pop};
+            tag_space <= start ? (tag_space_kept - 3'd1) : tag_space_kept;
         end
     end
 

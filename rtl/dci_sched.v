@@ -73,32 +73,70 @@ module dci_sched (
     end
 
     // wheel
+    // The upper 256 due-slot compares take a second, inverted copy of the pointer and the step,
+    // which halves the fanout of each. The copy is inverted because synthesis would merge a
+    // plain one.
     reg  [15:0]  wheel_count;
     reg          wheel_step;
+    reg  [4:0]   wheel_ptr_inverted;
+    reg          wheel_step_inverted;
 
     wire step = (wheel_count >= wheel_gran);
+    wire [4:0] wheel_ptr_next = wheel_ptr + {4'd0, step};
 
     always @(posedge clk) begin
         if (reset) begin
             wheel_count <= 16'd0;
             wheel_step <= 1'b0;
             wheel_ptr <= 5'd0;
+            wheel_step_inverted <= 1'b1;
+            wheel_ptr_inverted <= 5'h1f;
         end else begin
             wheel_count <= step ? 16'd0 : wheel_count + 16'd1;
             wheel_step <= step;
-            wheel_ptr <= wheel_ptr + {4'd0, step};
+            wheel_ptr <= wheel_ptr_next;
+            wheel_step_inverted <= !step;
+            wheel_ptr_inverted <= ~wheel_ptr_next;
         end
     end
 
     // reschedule on release
-    // The due slot is formed in W2 from the pointer that W3 will see, so the 512 due-slot rows
-    // load straight from a flop.
+    // W1 reads the 16 levels of the queue's group through the decoded upper queue bits, and W2
+    // picks one by the lower bits before the delay table and the sum. The lower bits are
+    // registered decoded, which also keeps them apart from the list's copy of the W2 queue. The
+    // due slot is formed in W2 from the pointer that W3 will see, so the 512 due-slot rows load
+    // straight from a flop.
+    reg  [31:0]  level_group_row;
+    reg  [31:0]  level_read_bit [0:63];
+
+    always @(*) begin
+        for (integer g = 0; g < 32; g = g + 1) begin
+            level_group_row[g] = (pick_queue[8:4] == g[4:0]);
+        end
+        for (integer i = 0; i < 64; i = i + 1) begin
+            for (integer g = 0; g < 32; g = g + 1) begin
+                level_read_bit[i][g] = level_group_row[g] && level[64*g+i];
+            end
+        end
+    end
+
     reg        w2_valid;
-    reg  [8:0] w2_queue;
+    reg  [63:0] w2_group_levels;
+    reg  [15:0] w2_member;
     reg  [4:0] release_slot;
     reg        release_paced;
 
-    wire [3:0] w2_level = level[4*w2_queue +: 4];
+    reg  [15:0] w2_level_bit [0:3];
+
+    always @(*) begin
+        for (integer j = 0; j < 4; j = j + 1) begin
+            for (integer b = 0; b < 16; b = b + 1) begin
+                w2_level_bit[j][b] = w2_member[b] && w2_group_levels[4*b+j];
+            end
+        end
+    end
+
+    wire [3:0] w2_level = {|w2_level_bit[3], |w2_level_bit[2], |w2_level_bit[1], |w2_level_bit[0]};
     wire [4:0] w2_delay = delay_table[5*w2_level +: 5];
 
     always @(posedge clk) begin
@@ -107,7 +145,12 @@ module dci_sched (
         end else begin
             w2_valid <= pick_valid;
         end
-        w2_queue <= pick_queue;
+        for (integer i = 0; i < 64; i = i + 1) begin
+            w2_group_levels[i] <= |level_read_bit[i];
+        end
+        for (integer b = 0; b < 16; b = b + 1) begin
+            w2_member[b] <= (pick_queue[3:0] == b[3:0]);
+        end
         release_slot <= wheel_ptr + {4'd0, step} + w2_delay;
         release_paced <= w2_valid && pace_enable && (w2_delay != 5'd0);
     end
@@ -179,7 +222,8 @@ module dci_sched (
             wire release_hit = release_row[queue];
             wire arm_hit = release_row[queue] && release_paced;
             wire wake_hit = wake_row[0][queue] || wake_row[1][queue] || wake_row[2][queue] || wake_row[3][queue];
-            wire due_hit = wheel_step && (due_slot[5*queue +: 5] == wheel_ptr);
+            wire due_hit = (queue < 256) ? (wheel_step && (due_slot[5*queue +: 5] == wheel_ptr))
+                : (!wheel_step_inverted && (due_slot[5*queue +: 5] == ~wheel_ptr_inverted));
             wire level_hit = level_row[queue];
             wire level_clk;
             wire slot_clk;
