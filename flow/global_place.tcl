@@ -5,7 +5,7 @@ source scripts/strict_sdc.tcl
 read_sdc $::env(SDC)
 kit_layers
 set_dont_use $dont_use
-# slvt stays out until timing repair after the tree, to keep it under 28% of cells
+# slvt stays out until setup repair, which uses it only on the paths that need it
 set_dont_use $slvt_cells
 set block [ord::get_db_block]
 

@@ -4,8 +4,6 @@ read_db $::env(INPUT)
 read_sdc $::env(SDC)
 kit_layers
 set_dont_use $dont_use
-# slvt stays out until timing repair after the tree, to keep it under 28% of cells
-set_dont_use $slvt_cells
 set block [ord::get_db_block]
 
 # electrical repair
