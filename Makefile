@@ -18,6 +18,8 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 SETTINGS := flow/settings.tcl $(KIT)/config.mk
 CONSTRAINTS := $(SDC) constraints/dci.sdc
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
+VIEWS := $(BUILD)/views
+HANDOFF := $(BUILD)/handoff
 
 # run a stage with its log and wall time
 define stage
@@ -27,8 +29,8 @@ define stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: kit synth floorplan scan pdn gpl place model early ci ci-function ci-flow
-.PHONY: check-floorplan check-floorplan-fails scan-sim scan-sim-fails check-no-256x128 check-no-256x128-fails check-tests
+.PHONY: kit synth floorplan scan pdn gpl place cts grt route finish gds views handoff signoff model early ci ci-function ci-flow
+.PHONY: own-checks scan-sim-final check-m7 check-m7-fails check-physical check-physical-fails four-state four-state-fails check-floorplan check-floorplan-fails scan-sim scan-sim-fails check-no-256x128 check-no-256x128-fails check-tests
 
 kit: $(KIT)/config.mk
 synth: $(BUILD)/1_synth.v
@@ -37,6 +39,12 @@ scan: $(BUILD)/2_scan.odb
 pdn: $(BUILD)/3_pdn.odb
 gpl: $(BUILD)/4_1_gpl.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_3_shift.odb
+grt: $(BUILD)/6_1_grt.odb
+route: $(BUILD)/6_2_route.odb
+finish: $(BUILD)/7_final.odb
+gds: $(BUILD)/7_final.gds
+views: $(VIEWS)/dci_ss.lib $(VIEWS)/dci_ff.lib $(VIEWS)/dci.lef
 
 $(KIT)/config.mk: flow/kit.sh
 	flow/kit.sh $(KIT)
@@ -59,6 +67,111 @@ $(BUILD)/4_1_gpl.odb: $(BUILD)/3_pdn.odb flow/global_place.tcl flow/stitch.tcl s
 
 $(BUILD)/4_place.odb: $(BUILD)/4_1_gpl.odb flow/place.tcl $(CONSTRAINTS) $(SETTINGS)
 	$(call stage,4_2_place,INPUT=$< $(OPENROAD) flow/place.tcl)
+
+# clock tree, then hold at both corners in the functional mode and in the shift mode
+$(BUILD)/5_1_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl $(CONSTRAINTS) $(SETTINGS)
+	$(call stage,5_1_cts,INPUT=$< $(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/5_2_hold.odb: $(BUILD)/5_1_cts.odb flow/hold.tcl flow/hold_cells.tcl $(CONSTRAINTS) $(SETTINGS)
+	$(call stage,5_2_hold,INPUT=$< $(OPENROAD) flow/hold.tcl)
+
+$(BUILD)/5_3_shift.odb: $(BUILD)/5_2_hold.odb flow/shift_hold.tcl flow/hold_cells.tcl constraints/dci_shift.sdc $(CONSTRAINTS) $(SETTINGS)
+	$(call stage,5_3_shift,INPUT=$< $(OPENROAD) flow/shift_hold.tcl)
+
+$(BUILD)/6_1_grt.odb: $(BUILD)/5_3_shift.odb flow/grt.tcl $(CONSTRAINTS) $(SETTINGS)
+	$(call stage,6_1_grt,INPUT=$< $(OPENROAD) flow/grt.tcl)
+
+$(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb flow/route.tcl $(SETTINGS)
+	$(call stage,6_2_route,INPUT=$< $(OPENROAD) flow/route.tcl)
+
+# fill, final netlist, DEF and parasitics
+$(BUILD)/7_final.odb: $(BUILD)/6_2_route.odb flow/finish.tcl $(SETTINGS)
+	$(call stage,7_finish,INPUT=$< $(OPENROAD) flow/finish.tcl)
+
+$(BUILD)/7_final.v $(BUILD)/7_final.def $(BUILD)/7_final_ss.spef $(BUILD)/7_final_ff.spef: $(BUILD)/7_final.odb ;
+
+# GDS streamed by KLayout with the platform's layer map; the kit has no layout for its fake memories
+KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeregfile_128x64.lef
+KIT_GDS = $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/klayout.lyt: $(KIT)/config.mk
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $@ \
+	    --lef-files $(KIT_LEFS) --reference-dir $(BUILD)
+
+$(BUILD)/7_final.gds: $(BUILD)/7_final.odb $(BUILD)/klayout.lyt
+	$(call stage,7_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/7_final.def \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
+# timing views, one corner a session; abstract and pin order
+$(VIEWS)/dci_ss.lib: $(BUILD)/7_final.odb flow/views.tcl $(CONSTRAINTS) $(SETTINGS)
+	$(call stage,8_views_ss,CORNER=slow NAME=ss SPEF=$(BUILD)/7_final_ss.spef INPUT=$< $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/dci_ff.lib: $(BUILD)/7_final.odb flow/views.tcl $(CONSTRAINTS) $(SETTINGS)
+	$(call stage,8_views_ff,CORNER=fast NAME=ff SPEF=$(BUILD)/7_final_ff.spef INPUT=$< $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/dci.lef: $(BUILD)/7_final.odb flow/abstract.tcl $(SETTINGS)
+	$(call stage,8_abstract,INPUT=$< $(OPENROAD) flow/abstract.tcl)
+
+# what chip integration receives
+handoff: views gds
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/7_final.gds $(HANDOFF)/dci.gds
+	cp $(BUILD)/7_final.v $(HANDOFF)/dci.v
+	cp $(BUILD)/7_final_ss.spef $(HANDOFF)/dci_ss.spef
+	cp $(BUILD)/7_final_ff.spef $(HANDOFF)/dci_ff.spef
+	cp $(VIEWS)/dci.lef $(VIEWS)/dci.pins $(VIEWS)/dci_ss.lib $(VIEWS)/dci_ff.lib $(HANDOFF)/
+	cp $(VIEWS)/dci_ss.sdc $(HANDOFF)/dci.sdc
+	ls -l $(HANDOFF)
+
+# the whole block from a clean checkout to GDS and views, the sign-off run and the project's own checks
+signoff: handoff
+	$(MAKE) --no-print-directory -k own-checks
+	signoff run signoff/dci.toml -j 8 --out $(SIGNOFF)/dci
+
+own-checks: scan-sim-final check-no-256x128 check-m7 check-m7-fails check-physical check-physical-fails four-state four-state-fails
+
+scan-sim-final: $(BUILD)/7_final.odb
+	scripts/scan_shift_sim $< $(SCAN_CHAINS) --work $(BUILD)/scan-sim-final
+
+FINAL_SPEF ?= $(BUILD)/7_final_ss.spef
+
+# every M7 shape of the routed block clear of the reserved tracks
+check-m7: $(BUILD)/7_final.odb
+	ROUTED_DB=$< $(OPENROAD) scripts/check_m7_reserved.tcl
+
+# a copy with one M7 segment on a reserved track must fail on that segment alone
+check-m7-fails: $(BUILD)/7_final.odb
+	ROUTED_DB=$< BROKEN_DB=$(BUILD)/m7_broken.odb $(OPENROAD) tests/cases/m7_break.tcl > $(BUILD)/m7_break.log 2>&1
+	! ROUTED_DB=$(BUILD)/m7_broken.odb $(OPENROAD) scripts/check_m7_reserved.tcl > $(BUILD)/m7_broken.log 2>&1
+	export NET="$$(sed -n 's/^net \(.*\): M7 segment added .*/\1/p' $(BUILD)/m7_break.log)" && test -n "$$NET" && \
+	    grep -F "offender: wire net $$NET on the reserved track" $(BUILD)/m7_broken.log
+	grep -q "^offenders: 1 " $(BUILD)/m7_broken.log
+
+# SLVT share, utilization, clock tree and insertion delay of clk
+check-physical: $(BUILD)/7_final.odb
+	DB=$< SPEF=$(FINAL_SPEF) REPORT=$(BUILD)/reports/physical.txt $(OPENROAD) scripts/check_physical.tcl
+
+# a copy with 30% of the logic cells on SLVT must fail on the SLVT share
+check-physical-fails: $(BUILD)/7_final.odb
+	DB=$< BROKEN_DB=$(BUILD)/slvt_broken.odb $(OPENROAD) tests/cases/slvt_break.tcl
+	! DB=$(BUILD)/slvt_broken.odb SPEF=$(FINAL_SPEF) REPORT=$(BUILD)/slvt_broken.txt \
+	    $(OPENROAD) scripts/check_physical.tcl > $(BUILD)/slvt_broken.log 2>&1
+	grep "FAIL: SLVT share" $(BUILD)/slvt_broken.log
+
+# no control output unknown after reset, and the handshake outputs low in reset
+four-state: $(BUILD)/7_final.v
+	scripts/four_state_sim $< --work $(BUILD)/four-state
+
+# the netlist with the D input of the fetch_ready register tied to x must fail on fetch_ready
+four-state-fails: $(BUILD)/7_final.v
+	mkdir -p $(BUILD)/four-state-cut
+	tests/cases/four_state_break $< fetch_ready $(BUILD)/four-state-cut/cut_netlist.v
+	! scripts/four_state_sim $(BUILD)/four-state-cut/cut_netlist.v --work $(BUILD)/four-state-cut \
+	    > $(BUILD)/four-state-cut/result.txt
+	grep -q "^unknown fetch_ready in" $(BUILD)/four-state-cut/result.txt
+	grep -q "^not low in reset: fetch_ready" $(BUILD)/four-state-cut/result.txt
 
 model:
 	$(MAKE) -C model

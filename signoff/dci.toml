@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/dci/1_synth.v"
-odb = "build/dci/6_final.odb"
-gds = "build/dci/6_final.gds"
+odb = "build/dci/7_final.odb"
+gds = "build/dci/7_final.gds"
 
 [[mode]]
 name = "func"
