@@ -638,31 +638,35 @@ from the flop count and the kit's cell sizes (``SDFHx1`` 1.35 x 0.27 um,
 ``ICGx1`` 0.97 x 0.27 um), with about 0.12 um2 for the average other cell.
 The synthesis column is a flat Yosys synthesis of commit f3df61c at the
 default ``WRQ_DEPTH`` of 2, mapped by ABC to the RVT and LVT cells at 1,000 ps
-without timing repair, with the outline computed as the flow does. The last
-column is run r03, which took the RTL of commit 2b85952 at the same depth
-through the flow's own synthesis and placement.
+without timing repair, with the outline computed as the flow does. Run r03
+took the RTL of commit 2b85952 at the same depth through the flow's own
+synthesis and placement, and run r08 the frozen RTL of commit e2c5088.
 Flops are counted as the scan flops that replace them before placement, and
 the core area includes the macros.
 
-==================  ============  ==================  ========================
-Item                Estimate      Synthesis f3df61c   Run r03
-==================  ============  ==================  ========================
-cells               61,100        106,473             113,387 after synthesis,
-                                                      125,428 after placement
-flops               21,500        20,954              21,079
-clock gates         1,600         1,560               not counted
-cell area           12,800 um2    16,330 um2          16,409 um2 at floorplan
-core area           37,600 um2    44,370 um2          44,920 um2
-core outline        229 x 164 um  249 x 178 um        250.56 x 179.28 um
-utilization         52%           52%                 52% at floorplan, 54%
-                                                      after placement
-==================  ============  ==================  ========================
+==================  ============  ==================  ==================  ==================
+Item                Estimate      Synthesis f3df61c   Run r03             Run r08, frozen
+==================  ============  ==================  ==================  ==================
+cells               61,100        106,473             113,387             129,827
+flops               21,500        20,954              21,079              21,988
+clock gates         1,600         1,560               not counted         not counted
+cell area           12,800 um2    16,330 um2          16,409 um2          18,361 um2
+core area           37,600 um2    44,370 um2          44,920 um2          49,115 um2
+core outline        229 x 164 um  249 x 178 um        250.56 x 179.28 um  261.36 x 187.92 um
+utilization         52%           52%                 52%                 52%
+==================  ============  ==================  ==================  ==================
 
-The other cells number 83,959 at about 0.10 um2 on average, more than twice
-the estimate, because the per-slot and per-queue update and match logic is
-larger than planned. The outline of run r03 is not the final one. The outline
-is fixed from the synthesized area at RTL freeze and is then no longer computed
-by the flow.
+Cell counts are those after synthesis. The other cells of run r03 number
+83,959 at about 0.10 um2 on average, more than twice the estimate, because the
+per-slot and per-queue update and match logic is larger than planned. The
+frozen RTL adds about 2,000 um2 for the prefix searches of the find-two and
+the arbiter, the per-queue head has-next bits and the fifth walker stage.
+
+The outline was fixed at RTL freeze from the synthesized area of the frozen
+RTL at 52% utilization and an aspect ratio of 1.4. The core is 261.36 x
+187.92 um and the die, with a margin of 1.08 um, 263.52 x 190.08 um. The flow
+no longer computes the outline and reports the utilization that the
+synthesized area gives in it.
 
 The placement follows the data flow.
 
@@ -705,10 +709,25 @@ Clocking
 
 The core clock tree is built by CTS from the ``clk`` pin on the west edge. The
 macro clock pins are taken off the tree before CTS and are hung on the register
-tree afterwards, so the macros are not clocked earlier than the flops that
-launch their inputs and capture their outputs. The ``apb_clk`` tree serves only
-the bridge at the east edge. Port budgets count from the mean clock arrival at
-the port registers.
+tree afterwards, each on the nearest leaf net that drives flops and passes no
+clock gate, so the macros are not clocked earlier than the flops that launch
+their inputs and capture their outputs. The ``apb_clk`` tree serves only the
+bridge at the east edge. Port budgets count from the mean clock arrival at
+the port registers, so the SDC is read again once the tree is built.
+
+The tree has a ``BUFx16f`` root and ``BUFx4``, ``BUFx8`` and ``BUFx12f``
+buffers, and the sinks are clustered by 20 within 40 um. The clock wires are
+estimated on M5, which has 19 ohm/um against the 51 ohm/um of the platform's
+clock estimate. In run r05 the core clock arrived at its flops and macros
+between 413 and 584 ps at SS on placement parasitics, and the APB clock between
+76 and 97 ps.
+
+The spread of 171 ps makes many short paths fail hold, chiefly from one scan flop to the
+next along a chain. Hold is mended at both corners with a margin of 10 ps by
+chains of ``HB1`` to ``HB4`` delay cells in front of each failing pin, sized
+from its slack. A chain is shortened when the pin's setup slack can't carry
+it, except at a macro input. In run r05 this took 18,234 cells for the
+functional and shift modes together.
 
 Timing plan
 -----------

@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # heights snap to 2.16 um, a multiple of both the row height and the M4 pitch, so macro pins sit on M4 tracks
 proc snap {value grid} { return [expr {round(ceil($value / $grid - 1e-9) * $grid * 1000) / 1000.0}] }
 
-# outline from the synthesized area, flops counted as their scan twins
+# synthesized area, flops counted as their scan twins
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,9 +23,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] 2.16]
-set core_height [snap [expr {$core_width / $aspect_ratio}] 2.16]
+# the outline is fixed since RTL freeze, and the synthesized area is only reported against it
+lassign $frozen_core core_width core_height
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
@@ -37,6 +37,7 @@ set file [open $reports/floorplan.txt w]
 puts $file [format "cell_area_um2 %.1f (flops as scan flops)" $cell_area]
 puts $file [format "macro_area_um2 %.1f" $macro_area]
 puts $file [format "core_um %.2f x %.2f" $core_width $core_height]
+puts $file [format "utilization %.1f%%" [expr {100 * $utilization}]]
 puts $file [format "die_um %.2f x %.2f" $die_width $die_height]
 close $file
 

@@ -47,8 +47,8 @@ set core_period 1250
 
 # floorplan
 set site asap7sc7p5t
-set core_utilization 0.52
-set aspect_ratio 1.4
+# outline in um, fixed at RTL freeze from the synthesized area at 52% utilization and 1.4:1
+set frozen_core {261.36 187.92}
 set core_margin 1.08
 set row_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_L

@@ -108,11 +108,15 @@ set dbu [$tech getDbUnitsPerMicron]
 set die [box_list [$block getDieArea]]
 set core [box_list [$block getCoreArea]]
 
-# Utilization counts cells and macros over the core, as the outline was sized
-# at 0.52. Placement repair may add up to about 13 points.
+# Utilization counts cells and macros over the core, which the frozen outline
+# sized at 0.52. Placement repair may add up to about 13 points.
 set utilization_range {0.50 0.65}
-if {$core_utilization != 0.52} {
-    miss "flow sets core_utilization $core_utilization, planned 0.52"
+lassign $core x0 y0 x1 y1
+set core_size [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+foreach measured $core_size frozen $frozen_core {
+    if {abs($measured - $frozen) > 0.001} {
+        miss "core [join $core_size { x }] um is not the frozen outline [join $frozen_core { x }] um"
+    }
 }
 set cell_area 0.0
 set macro_area 0.0
