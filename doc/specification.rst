@@ -138,7 +138,8 @@ A1
    set one cycle later, because no release can reach a slot that new. A1
    sets ``head_linked[q]``, except that a single for an empty queue clears
    it. That value is registered and reaches ``head_linked[q]`` one cycle
-   later, and W1 and W2 take it from the register in that cycle. An append to an empty queue writes no link into the old tail. It sets
+   later, and W1 and W2 take it from the register in that cycle. An append
+   to an empty queue writes no link into the old tail. It sets
    ``head_sel[q]`` and clears the head-landed bit of ``q``, and in the next
    cycle the first slot is written into ``head_new[q]`` and its awaited bit
    is set.
@@ -666,7 +667,8 @@ The outline was fixed at RTL freeze from the synthesized area of the frozen
 RTL at 52% utilization and an aspect ratio of 1.4. The core is 261.36 x
 187.92 um and the die, with a margin of 1.08 um, 263.52 x 190.08 um. The flow
 no longer computes the outline and reports the utilization that the
-synthesized area gives in it.
+synthesized area gives in it. After the freeze the RTL changes only for a
+reason from a run report, a review finding or a failing test.
 
 The placement follows the data flow.
 

@@ -55,4 +55,44 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - not routed
      -
 
-Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__.
+   * - r05
+     - flow of commits 8449023 to dec2c50, RTL 2b85952
+     - global route; detailed route stopped at half of its first iteration
+     - -529 after hold repair (propagated clocks); -837 at global route
+     - -670 after hold repair; -1,710 at global route
+     - -10.2 at FF after hold repair; -4.6 at FF at global route
+     - 0
+     - not finished
+     - 27,234, 61% after global route
+   * - r06
+     - r05 from its global placement, SLVT allowed in the placement repair
+     - placement
+     - -366 (func)
+     - -308 (func)
+     - +9.4
+     - not run
+     - not routed
+     - 2.8% SLVT cells
+   * - r07
+     - r05 from its shift-hold stage, repair_design after global route
+     - global route
+     - -748 (global-route parasitics)
+     - -1,156
+     - -3.4 at FF
+     - 0
+     - not routed
+     - +0.7% cell area
+
+   * - r08
+     - flow and RTL of commit e2c5088, the frozen RTL
+     - placement
+     - -200 (func)
+     - -5.6 (func)
+     - +9.5
+     - not run
+     - not routed
+     - 26,322, 54%
+
+Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
+`r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
+`r08 <r08_frozen_placement.rst>`__.

@@ -6,21 +6,23 @@ the DMA read engine, puts the descriptors that return out of order back in ring 
 at a pace set by the consumer's occupancy events. It is one flat hardened block, `dci`, on ASAP7 at
 800 MHz, with eight 256x64 SRAM macros and four 128x64 register files. The chip carries four instances.
 
-![placed block, run r03](runs/r03_place.png)
+![placed block, run r08](runs/r08_place.png)
 
-The block is not signed off. It has been taken through placement at 1.25 ns. Clock tree, routing, GDS,
-the hand-off views and the full sign-off run have not been done yet, and placed setup timing misses the
-period.
+The block is not signed off. The RTL of commit e2c5088 is frozen, with a core of 261.36 x 187.92 um
+(die 263.52 x 190.08 um), fixed from its synthesized area at 52% utilization and 1.4:1. The frozen
+RTL changes only for a reason from a run report, a review finding or a failing test. The frozen
+RTL has been placed at 1.25 ns (run r08). The RTL before it was taken through the clock tree, hold
+repair and global route (run r05), and its detailed route was stopped half-way through the first
+iteration. No routed block, GDS, hand-off view or full sign-off run exists yet, and setup timing
+misses the period.
 
 ## Targets and results
 
-Bench figures come from `signoff run signoff/dci.toml --only bench,mutants,coverage` on commit 2b85952.
-The release rates with exactly four ready queues come from `signoff run signoff/dci.toml --only
-lock,design,bench` on commit 45d6b32, which adds those windows to the bench and leaves the RTL of 2b85952
-unchanged.
-Layout figures come from run r03 (RTL 2b85952, flow efd7253), at the SS corner with placement-estimated
-parasitics and ideal clocks. Timing through the SRAM macros rests on their typical-only views with a 10%
-derate, so those figures are estimates.
+Bench figures come from `signoff run signoff/dci.toml --only design,bench` and `--only
+mutants,coverage` on the frozen RTL of commit e2c5088. Layout figures come from the runs named in the
+table, at the SS corner with placement-estimated parasitics and ideal clocks unless the row says
+otherwise. Timing through the SRAM macros rests on their typical-only views with a 10% derate, so
+those figures are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -28,18 +30,19 @@ derate, so those figures are estimates.
 | release rate, exactly four ready queues | 1000 per mille | 1000 with all data landed, 1000 while the queues refill | bench `workload` |
 | release latency, return to `desc_valid` | at most 10 cycles | 8 | bench `latency` |
 | burst at two descriptors a beat, one bank | 4·WRQ_DEPTH = 8 beats | 9 | bench `burst` |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff `mutants` |
+| mutants caught | 85% of all, 70% of control | 26 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff `coverage` |
-| standard cells at synthesis | about 49,000 | 113,387 (106,505 without buffers and ties) | r03 synthesis |
-| setup at SS, functional mode | WNS 0 | -482 ps, TNS -511 ns | r03 placement |
-| hold at SS | 0 | +9.4 ps (ideal clocks) | r03 placement |
-| utilization | 52% at the floorplan | 54% after placement, core 250.56 x 179.28 um | r03 placement |
-| SLVT share | at most 28% of cells | 0% | r03 placement |
-| port budgets, drivers, loads, exceptions | the locked limits | pass | `signoff run --early` on r04's global placement |
-| floorplan and scan targets | pins by edge, mirrored bank pairs, keep-outs, 16 chains, M7 reservation blockages | pass | `make check-floorplan` on r04's global placement |
+| standard cells at synthesis | about 49,000 | 129,827 (122,468 without buffers and ties) | r08 synthesis |
+| setup at SS, functional mode | WNS 0 | -200 ps, TNS -5.6 ns | r08 placement |
+| hold at SS and FF, propagated clocks | 0 | -10.2 ps at FF after the hold stage, four endpoints short of setup room | r05 hold stage (RTL 2b85952) |
+| utilization | 52% at the floorplan | 52% at the floorplan, 54% after placement | r08 |
+| SLVT share | at most 28% of cells | 2.2% | r08 placement |
+| slew after global route | the cells' Liberty limits | 243 pins over after repair (2,680 before) | r07 (RTL 2b85952) |
+| port budgets, drivers, loads, exceptions | the locked limits | pass | `signoff run --early` on the global placement of the CI run of commit 0a7f7af |
+| floorplan and scan targets | pins by edge, mirrored bank pairs, keep-outs, 16 chains, M7 reservation blockages, frozen outline | pass | `make check-floorplan` in the same CI run |
 | no 256x128 view | none in netlists, databases or settings | pass | `make check-no-256x128` |
-| scan shift through every chain | 16 chains | pass, 21,079 flops in 1,463 cycles | `make scan-sim` on r03's global placement |
-| hold at FF, static IR drop, DRC, LVS, routed M7 reservation | | not run | |
+| scan shift through every chain | 16 chains | pass, 21,079 flops in 1,463 cycles | `make scan-sim` on r03's global placement (RTL 2b85952) |
+| setup and hold after routing, static IR drop, DRC, LVS, antennas, routed M7 reservation, four-state simulation | | not run, no routed block | |
 
 The write-queue depth is 2 by default, which gives the cell count nearest the planned 49,000. The first
 synthesis (first RTL, depth 4) gave 122,222 cells. On one later RTL, a quick synthesis gave 111,797 cells
@@ -48,23 +51,28 @@ first estimate left out, make most of the difference (`doc/design_review.rst`, R
 
 ## Open items
 
-- Placed setup timing misses by 482 ps in run r03. The walker's W2 lookups (has-next and the pacing
-  delay) and the free map's find-two are the next RTL changes (`runs/r03_registered_retire.rst`).
-- The block has 113,387 cells at synthesis against about 49,000 in the requirements. The locked limits
+- Setup timing misses the period: -200 ps at placement on the frozen RTL (run r08). The worst
+  families are listed in `runs/r08_frozen_placement.rst`.
+- No detailed route has finished. On the RTL before the freeze, with 18,234 hold delay cells at 61%
+  utilization, the first routing iteration had reached half of the block after an hour and 35 GB
+  (`runs/r05_first_route.rst`). Fill, GDS, SPEF, the hand-off views (LEF abstract, Liberty at SS and
+  FF, pin order, netlist, SDC), the project's own checks of the routed block and the full sign-off run
+  in both modes follow the first routed build. `make signoff` runs them all.
+- The clock tree spreads by 171 ps at SS, and that spread is the main source of the hold cells.
+- The block has 129,827 cells at synthesis against about 49,000 in the requirements. The locked limits
   plan 98,000 cells, which is not the requirements' figure, so the `size` check allows up to 147,000.
   Both are listed in `signoff/pending`.
-- Not done yet: clock tree (with the macro clock pins taken off the tree and hung on the register tree
-  after it), hold repair in the `shift` mode, routing, fill, GDS, SPEF, the hand-off views (LEF abstract,
-  Liberty at SS and FF, pin order, netlist, SDC), the full sign-off run, static IR drop, DRC, LVS and the
-  check of the routed M7 reservation.
-- Global placement runs without timing to keep CI short. A timing-driven placement outside CI has not
-  been tried on the current netlist.
-- One mutant survives the bench: the clock pin of one head-row clock gate inverted
-  (`dci_clock_gate.v`, `u_list.queue_state[139]`). It only moves the capture edge of a row whose data is
-  stable then, so no zero-delay bench sees it. One branch is not covered (`dci_apb.v`, the access phase
-  ending without `psel` and `penable`), because an APB3 master holds them until `apb_pready`.
-- The Murphi pipeline model has not been run again since the awaited bit and the retire result changed
-  in the RTL; `doc/models.rst` says why its result still covers them.
+- Four mutants survive the bench, within its limits. The clock pin of one head-row clock gate inverted
+  (`dci_clock_gate.v`) only moves the capture edge of a row whose data is stable then. The load enable
+  of `u_list.w2_field` stuck at 1 (`dci_list.v`) changes no value, since the enable only keeps that
+  register apart from the walker's copies in synthesis. One in the find-two (`dci_find_two.v`, a pair
+  whose second slot lies behind two groups with one free slot each) and one in the arbiter
+  (`dci_round_robin.v`, a wrap onto the same queue) are cases that no bench run sets up yet. One branch
+  is not covered (`dci_apb.v`, the access phase ending without `psel` and `penable`), because an APB3
+  master holds them until `apb_pready`.
+- The Murphi pipeline model has not been run again since the per-queue has-next bit and the fifth walker
+  stage came in. `doc/models.rst` says what it no longer covers.
+- ABC maps without a delay target, because its script in `flow/synth.tcl` leaves out `{D}`.
 - The M6-to-M8 via stacks are placed by the project's own script and have not been through the DRC deck.
 
 ## Building
@@ -77,7 +85,10 @@ ASAP7 platform under `$FLOW_HOME`. The Murphi models need Debian's `rumur` packa
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through global placement, `signoff run --early` on that database, the floorplan and scan check and the 256x128 check, with the failing case of each own check |
 | `make kit` | run-time copy of the ASAP7 platform under `build/kit`, without the 256x128 SRAM view |
-| `make synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place` | the flow stages, each saving a database under `build/dci` |
+| `make synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place` | the flow stages through placement, each saving a database under `build/dci` |
+| `make cts`, `grt`, `route`, `finish`, `gds` | clock tree with the hold stages, global route, detailed route, fill with netlist, DEF and SPEF, and the GDS |
+| `make views`, `make handoff` | timing views at SS and FF, LEF abstract and pin order, and the whole hand-off set in `build/dci/handoff` |
+| `make signoff` | the block from a clean checkout to the hand-off set, the project's own checks of the routed block and the full sign-off run |
 | `make model` | the two Murphi models (outside CI) |
 | `make scan-sim` | the shift simulation through every scan chain (outside CI, about 10 minutes) |
 
