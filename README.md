@@ -10,8 +10,8 @@ at a pace set by the consumer's occupancy events. It is one flat hardened block,
 
 The block is not signed off. The RTL of commit e2c5088 is frozen, with a core of 261.36 x 187.92 um
 (die 263.52 x 190.08 um), fixed from its synthesized area at 52% utilization and 1.4:1. The frozen
-RTL changes only for a reason from a run report, a review finding or a failing test. The frozen
-RTL has been placed at 1.25 ns (run r08). The RTL before it was taken through the clock tree, hold
+RTL changes only for a reason from a run report, a review finding or a failing test. It
+has been placed at 1.25 ns (run r08). The RTL before it was taken through the clock tree, hold
 repair and global route (run r05), and its detailed route was stopped half-way through the first
 iteration. No routed block, GDS, hand-off view or full sign-off run exists yet, and setup timing
 misses the period.
