@@ -1909,12 +1909,19 @@ module dci_tb;
     free_pattern(1, 0);
     free_pattern(1, 1);
     free_pattern(1, 2);
+    free_pattern(0, 3);
+    free_pattern(1, 3);
+    free_pattern(0, 4);
+    free_pattern(1, 4);
     $display("NOTE %0d allocations checked", model.allocations_checked);
     dma.auto_permit = 1;
     finish_traffic();
   endtask
 
-  // pattern 0 frees every slot of a group, 1 all but position 1, 2 as 1 but group 0 whole
+  // pattern 0 frees every slot of a group, 1 all but position 1, 2 as 1 but group 0 whole,
+  // 3 one slot in every group, 4 as 3 but none in group 0
+  // Pairs take patterns 3 and 4 from two neighbouring groups of one free slot each, while the group
+  // above holds one more. Between them the two patterns place such a pair at every group.
   function automatic bit in_pattern(int slot, int pattern);
     int group;
     int position;
@@ -1924,6 +1931,8 @@ module dci_tb;
       return 1;
     if (pattern == 2 && group == 0)
       return 1;
+    if (pattern == 3 || pattern == 4)
+      return position == (5 * group + 3) % 16 && !(pattern == 4 && group == 0);
     return position != 1;
   endfunction
 
