@@ -237,6 +237,9 @@ module dci_tb;
   int arbiter_last = -1;
   int arbiter_seen = 0;
   int arbiter_checked = 0;
+  bit sweep_check = 0;
+  int sweep_last = -1;
+  int sweep_seen = 0;
 
   // results of accesses started in a forked process
   bit background_reads = 0;
@@ -434,6 +437,8 @@ module dci_tb;
       last_credit_cycle = cycle;
     if (desc_fire && arbiter_check)
       check_arbiter(desc_queue);
+    if (desc_fire && sweep_check)
+      check_sweep(desc_queue);
     if (desc_fire) begin
       returned = model.take(desc_queue, desc_data);
       release_total++;
@@ -523,6 +528,24 @@ module dci_tb;
       arbiter_checked++;
     end
     arbiter_last = queue;
+  endfunction
+
+  // first queue holding descriptors after the last release
+  // Every queue holds one descriptor and none is picked before all have landed, so the releases
+  // after the six that fill the skid leave in the arbiter's order.
+  function automatic void check_sweep(int queue);
+    int expected;
+    if (sweep_seen >= 6) begin
+      expected = -1;
+      for (int i = 1; i <= QUEUES && expected < 0; i++)
+        if (model.rings[(sweep_last + i) % QUEUES].size() > 0)
+          expected = (sweep_last + i) % QUEUES;
+      if (queue != expected)
+        error($sformatf("queue %0d released after queue %0d, round-robin order gives queue %0d", queue, sweep_last,
+                        expected));
+    end
+    sweep_last = queue;
+    sweep_seen++;
   endfunction
 
   // background stimulus, set up on the rising edge
@@ -807,6 +830,81 @@ module dci_tb;
       error($sformatf("only %0d releases checked against round-robin order", arbiter_checked));
   endtask
 
+  // one ready queue, landed before desc_ready rises, pacing delays 0
+  // Nothing lies above the last grant at each pick, so the arbiter wraps onto the same queue, which
+  // is ready again four cycles after its pick. The first releases leave the full skid back to back,
+  // so the gaps are checked from the twelfth release on.
+  task automatic lone_queue(int queue);
+    int waited;
+    dma.delay_min = 1;
+    dma.delay_max = 20;
+    ready_percent = 0;
+    reserved_queue[queue] = 1;
+    repeat (8) request_fetch(queue, 4);
+    wait_tagged(queue);
+    waited = 0;
+    while (!model.all_returned() && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(20);
+
+    release_log[queue].delete();
+    log_releases = 1;
+    ready_percent = 100;
+    wait_released(queue);
+    log_releases = 0;
+    for (int i = 12; i < release_log[queue].size(); i++)
+      if (release_log[queue][i].released - release_log[queue][i - 1].released != 4)
+        error($sformatf("lone queue %0d released %0d cycles after its previous release, expected 4", queue,
+                        release_log[queue][i].released - release_log[queue][i - 1].released));
+    if (release_log[queue].size() != 32)
+      error($sformatf("lone queue %0d released %0d of 32 descriptors", queue, release_log[queue].size()));
+    reserved_queue[queue] = 0;
+  endtask
+
+  // one queue in every group, one descriptor each, at position shift of the group plus its number
+  // Six single-descriptor queues in group 31 land first and fill the output skid, so no queue is
+  // picked before all have landed and every release after them is checked. Over the 16 shifts each
+  // queue is picked right after a queue of the group below.
+  task automatic group_sweep(int shift);
+    int fillers[$];
+    int waited;
+
+    dma.auto_permit = 0;
+    dma.in_order = 0;
+    dma.delay_min = 0;
+    dma.delay_max = 4;
+    ready_percent = 0;
+    for (int i = 0; i < 6; i++) begin
+      fillers.push_back(16 * 31 + (shift + i) % 16);
+      request_fetch(fillers[i], 1);
+    end
+    for (int group = 0; group < 32; group++)
+      request_fetch(16 * group + (group + shift) % 16, 1);
+    wait_all_tagged(400);
+    foreach (fillers[i])
+      void'(dma.permit_queue(fillers[i]));
+    cycles(40);
+    void'(dma.permit_all());
+    waited = 0;
+    while (!model.all_returned() && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(20);
+
+    sweep_last = -1;
+    sweep_seen = 0;
+    sweep_check = 1;
+    ready_percent = 100;
+    wait_drained(400);
+    sweep_check = 0;
+    if (sweep_seen != 38)
+      error($sformatf("group sweep %0d released %0d of 38 descriptors", shift, sweep_seen));
+    dma.auto_permit = 1;
+  endtask
+
   // every queue, then one in every group and a few more
   task automatic test_round_robin();
     int queues[$];
@@ -826,6 +924,10 @@ module dci_tb;
         queues.push_back(queue);
     end
     round_robin(queues, 2, 4, 150);
+    lone_queue(0);
+    lone_queue($urandom_range(1, QUEUES - 1));
+    for (int shift = 0; shift < 16; shift++)
+      group_sweep(shift);
   endtask
 
   // ring order under random return order, lanes and delays
