@@ -18,6 +18,9 @@ Bench figures come from `signoff run signoff/dci.toml --only bench,mutants,cover
 The release rates with exactly four ready queues come from `signoff run signoff/dci.toml --only
 lock,design,bench` on commit 45d6b32, which adds those windows to the bench and leaves the RTL of 2b85952
 unchanged.
+The mutant figures come from `signoff run signoff/dci.toml --only design,bench,mutants` on commit e0a4b51,
+which is the integration RTL of e2c5088 with the bench's arbiter sweep and one-slot-per-group free patterns.
+Coverage was not run again on that commit.
 Layout figures come from run r03 (RTL 2b85952, flow efd7253), at the SS corner with placement-estimated
 parasitics and ideal clocks. Timing through the SRAM macros rests on their typical-only views with a 10%
 derate, so those figures are estimates.
@@ -28,7 +31,7 @@ derate, so those figures are estimates.
 | release rate, exactly four ready queues | 1000 per mille | 1000 with all data landed, 1000 while the queues refill | bench `workload` |
 | release latency, return to `desc_valid` | at most 10 cycles | 8 | bench `latency` |
 | burst at two descriptors a beat, one bank | 4·WRQ_DEPTH = 8 beats | 9 | bench `burst` |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff `mutants` |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff `coverage` |
 | standard cells at synthesis | about 49,000 | 113,387 (106,505 without buffers and ties) | r03 synthesis |
 | setup at SS, functional mode | WNS 0 | -482 ps, TNS -511 ns | r03 placement |
@@ -59,10 +62,14 @@ first estimate left out, make most of the difference (`doc/design_review.rst`, R
   check of the routed M7 reservation.
 - Global placement runs without timing to keep CI short. A timing-driven placement outside CI has not
   been tried on the current netlist.
-- One mutant survives the bench: the clock pin of one head-row clock gate inverted
+- Two mutants survive the bench. One inverts the clock pin of one head-row clock gate
   (`dci_clock_gate.v`, `u_list.queue_state[139]`). It only moves the capture edge of a row whose data is
-  stable then, so no zero-delay bench sees it. One branch is not covered (`dci_apb.v`, the access phase
-  ending without `psel` and `penable`), because an APB3 master holds them until `apb_pready`.
+  stable then, so no zero-delay bench sees it. The other loads the head field select `w2_field`
+  (`dci_list.v`) in every cycle rather than only with a W1 read. The value differs only in cycles in
+  which W2 holds no release, and there it reaches only link reads that are not enabled and W3 registers
+  that are used under `w3_valid`, so no output changes. One branch is not covered (`dci_apb.v`, the
+  access phase ending without `psel` and `penable`), because an APB3 master holds them until
+  `apb_pready`.
 - The Murphi pipeline model has not been run again since the awaited bit and the retire result changed
   in the RTL; `doc/models.rst` says why its result still covers them.
 - The M6-to-M8 via stacks are placed by the project's own script and have not been through the DRC deck.
