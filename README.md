@@ -19,7 +19,9 @@ misses the period.
 ## Targets and results
 
 Bench figures come from `signoff run signoff/dci.toml --only design,bench` and `--only
-mutants,coverage` on the frozen RTL of commit e2c5088. Layout figures come from the runs named in the
+mutants,coverage` on the frozen RTL of commit e2c5088, and the mutant figures from `--only
+design,bench,mutants` on commit e0a4b51, which adds the bench's arbiter sweep and one-slot-per-group
+free patterns to that RTL. Layout figures come from the runs named in the
 table, at the SS corner with placement-estimated parasitics and ideal clocks unless the row says
 otherwise. Timing through the SRAM macros rests on their typical-only views with a 10% derate, so
 those figures are estimates.
@@ -30,7 +32,7 @@ those figures are estimates.
 | release rate, exactly four ready queues | 1000 per mille | 1000 with all data landed, 1000 while the queues refill | bench `workload` |
 | release latency, return to `desc_valid` | at most 10 cycles | 8 | bench `latency` |
 | burst at two descriptors a beat, one bank | 4·WRQ_DEPTH = 8 beats | 9 | bench `burst` |
-| mutants caught | 85% of all, 70% of control | 26 of 30, 20 of 20 | signoff `mutants` |
+| mutants caught | 85% of all, 70% of control | 28 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff `coverage` |
 | standard cells at synthesis | about 49,000 | 129,827 (122,468 without buffers and ties) | r08 synthesis |
 | setup at SS, functional mode | WNS 0 | -200 ps, TNS -5.6 ns | r08 placement |
@@ -62,14 +64,14 @@ first estimate left out, make most of the difference (`doc/design_review.rst`, R
 - The block has 129,827 cells at synthesis against about 49,000 in the requirements. The locked limits
   plan 98,000 cells, which is not the requirements' figure, so the `size` check allows up to 147,000.
   Both are listed in `signoff/pending`.
-- Four mutants survive the bench, within its limits. The clock pin of one head-row clock gate inverted
+- Two mutants survive the bench, within its limits. The clock pin of one head-row clock gate inverted
   (`dci_clock_gate.v`) only moves the capture edge of a row whose data is stable then. The load enable
-  of `u_list.w2_field` stuck at 1 (`dci_list.v`) changes no value, since the enable only keeps that
-  register apart from the walker's copies in synthesis. One in the find-two (`dci_find_two.v`, a pair
-  whose second slot lies behind two groups with one free slot each) and one in the arbiter
-  (`dci_round_robin.v`, a wrap onto the same queue) are cases that no bench run sets up yet. One branch
+  of `u_list.w2_field` stuck at 1 (`dci_list.v`) changes the register only in cycles without a release
+  in W2, when its value reaches no enabled read and no valid W3 register, so no port sees it. One branch
   is not covered (`dci_apb.v`, the access phase ending without `psel` and `penable`), because an APB3
   master holds them until `apb_pready`.
+- The arbiter sweep of the `order` run relies on the six-entry output skid: a change of the skid depth
+  needs its filler count changed with it.
 - The Murphi pipeline model has not been run again since the per-queue has-next bit and the fifth walker
   stage came in. `doc/models.rst` says what it no longer covers.
 - ABC maps without a delay target, because its script in `flow/synth.tcl` leaves out `{D}`.
