@@ -73,6 +73,40 @@ of the block::
     ...
     -200.4   slack (VIOLATED)
 
+Clock tree and hold
+-------------------
+
+The run went on with the flow of commit 0a7f7af from its placed database, at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - clock tree
+     - 353 s
+     - core clock 457 to 606 ps at SS, APB clock 89 to 109 ps; WNS -222.1 ps, TNS -78 ns;
+       hold -100.6 ps before repair
+   * - hold, functional mode
+     - 1,715 s
+     - 19,019 delay cells in four passes; hold -5.6 ps, five endpoints short of setup room;
+       WNS -211.7 ps, TNS -137 ns
+
+::
+
+    pass 1: 14505 endpoints under 10 ps
+    pass 1: 16561 delay cells, 5 endpoints short of setup room
+    pass 2: 2431 endpoints under 10 ps
+    pass 4: 10 endpoints under 10 ps
+
+With propagated clocks the worst setup slack stays near the placed figure, but TNS grows from
+-5.6 to -137 ns, as the delay cells and the spread of the tree reach many paths that were near
+zero. The clock spread of 149 ps at the flops costs as many delay cells as in r05.
+
+Next
+----
+
 The next RTL changes, which this report gives as their reason, are registered one-hot picks from the
 arbiter's group and member grants, placed beside the head flop array, for the W1 reads; the
 head-landed path from the link table; and the allocator's request head.

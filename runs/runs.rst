@@ -84,11 +84,11 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - +0.7% cell area
 
    * - r08
-     - flow and RTL of commit e2c5088, the frozen RTL
-     - placement
-     - -200 (func)
-     - -5.6 (func)
-     - +9.5
+     - flow and RTL of commit e2c5088, the frozen RTL; from placement on, flow of 0a7f7af
+     - hold stage
+     - -200 at placement; -212 after the hold stage (propagated clocks)
+     - -5.6 at placement; -137 after the hold stage
+     - +9.5 at placement; -5.6 at FF after the hold stage
      - not run
      - not routed
      - 26,322, 54%

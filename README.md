@@ -36,7 +36,7 @@ those figures are estimates.
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff `coverage` |
 | standard cells at synthesis | about 49,000 | 129,827 (122,468 without buffers and ties) | r08 synthesis |
 | setup at SS, functional mode | WNS 0 | -200 ps, TNS -5.6 ns | r08 placement |
-| hold at SS and FF, propagated clocks | 0 | -10.2 ps at FF after the hold stage, four endpoints short of setup room | r05 hold stage (RTL 2b85952) |
+| hold at SS and FF, propagated clocks | 0 | -5.6 ps at FF after the hold stage, five endpoints short of setup room | r08 hold stage |
 | utilization | 52% at the floorplan | 52% at the floorplan, 54% after placement | r08 |
 | SLVT share | at most 28% of cells | 2.2% | r08 placement |
 | slew after global route | the cells' Liberty limits | 243 pins over after repair (2,680 before) | r07 (RTL 2b85952) |
