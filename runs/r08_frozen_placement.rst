@@ -92,6 +92,16 @@ The run went on with the flow of commit 0a7f7af from its placed database, at 8 t
      - 1,715 s
      - 19,019 delay cells in four passes; hold -5.6 ps, five endpoints short of setup room;
        WNS -211.7 ps, TNS -137 ns
+   * - hold, shift mode
+     - 478 s
+     - 523 more delay cells; shift hold +10.0 ps, shift setup +181.9 ps
+   * - global route, before the electrical repair
+     - 1,114 s of routing
+     - no overflow, M2 60%, M3 58%, M4 52%, M5 34%, M6 43%, M7 7%; WNS -620.7 ps on
+       global-route parasitics; 4,038 pins over the slew limit
+
+The electrical repair after global route (r07) was still running when the run was stopped, so
+its figures and the detailed route are not part of this record.
 
 ::
 

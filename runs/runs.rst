@@ -85,13 +85,13 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
 
    * - r08
      - flow and RTL of commit e2c5088, the frozen RTL; from placement on, flow of 0a7f7af
-     - hold stage
-     - -200 at placement; -212 after the hold stage (propagated clocks)
+     - global route, stopped during the electrical repair after it
+     - -200 at placement; -212 after the hold stage (propagated clocks); -621 at global route before repair
      - -5.6 at placement; -137 after the hold stage
      - +9.5 at placement; -5.6 at FF after the hold stage
-     - not run
+     - 0
      - not routed
-     - 26,322, 54%
+     - 26,322, 54% at placement
 
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
