@@ -9,7 +9,9 @@ set_dont_use $dont_use
 set_dont_use $slvt_cells
 
 # global route
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 50 -verbose -congestion_report_file $reports/grt_congestion.rpt
 
 # slew and capacitance again on routed estimates

@@ -92,7 +92,13 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 
 # global route
-set routing_adjustment 0.25
+# Capacity taken off each layer's tracks for the global route. Run r05's detailed route met 17,795
+# violations within 30% of its first pass with M2 at 58% and M3 at 58% of a flat 0.25, while M5 to
+# M7 stayed under 40%; the lower layers give up more, so that the global route lifts long nets.
+set routing_adjustments {M2 0.40 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+
+# detailed route: passes at most, since a run has no checkpoint and must end inside a session
+set route_end_iter 8
 
 # hold
 # delay cells with their least delay at FF and their greatest at SS, in ps, from the kit's Liberty

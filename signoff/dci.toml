@@ -2,10 +2,14 @@ include = "signoff/dci.limits.toml"
 design = "design.json"
 patience = 4
 
+# the database judged; -D stage=5_3_shift runs the logic checks on an earlier stage
+[vars]
+stage = "7_final"
+
 [files]
 synth = "build/dci/1_synth.v"
-odb = "build/dci/7_final.odb"
-gds = "build/dci/7_final.gds"
+odb = "build/dci/$stage.odb"
+gds = "build/dci/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -86,16 +90,26 @@ from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "each port reset passes a synchronizer in its own domain before it reaches any logic"
 
-# apb handshake
+# apb handshake, by the registers' output nets in the final netlist
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request_q", "u_regs.acknowledge_q", "u_core_reset.stage*"]
+from = ["request", "acknowledge", "reset"]
 reason = "level request, level acknowledge and the core-in-reset flag each pass two flops in the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.request_write_q", "u_apb.request_word_q", "u_apb.request_wdata_q", "u_regs.response_rdata_q", "u_regs.response_error_q"]
-reason = "holding registers, stable while the synchronized request or acknowledge that enables their capture is high"
+from = ["request_write", "request_word", "request_wdata"]
+reason = "holding registers, stable while the synchronized request that enables their capture in the core domain is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_rdata", "response_error"]
+reason = "holding registers, stable while the synchronized acknowledge that raises apb_pready is high, so the bus samples them only then"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned and no register has a writable bit above 15"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
