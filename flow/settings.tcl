@@ -136,4 +136,8 @@ proc kit_layers {} {
 }
 
 # finish
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# fill of each threshold flavour, since the legalizer matches a gap's implant to its neighbours
+set fill_cells {}
+foreach flavour {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
