@@ -93,6 +93,16 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - not routed
      - 26,322, 54% at placement
 
+   * - r09
+     - r08 from its shift-hold stage, flow b1d7072 (per-layer global-route adjustments)
+     - global route; detailed route stopped at 80% of its first pass
+     - -503.6 at global route before repair, -542.8 after it (global-route parasitics)
+     - -468 after the repair
+     - -38.0 at FF after the repair
+     - 0
+     - 43,470 at 80% of the first pass
+     - 29,837, 61% after the repair
+
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
-`r08 <r08_frozen_placement.rst>`__.
+`r08 <r08_frozen_placement.rst>`__, `r09 <r09_route_attempt.rst>`__.
