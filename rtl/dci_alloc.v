@@ -60,7 +60,7 @@ module dci_alloc (
 
     // request queue
     // The head entry is also kept in its own register, so the append start needs no read
-    // multiplexer. The pop, which waits for the list's link check, only selects the next head.
+    // multiplexer.
     reg  [10:0]  request [0:3];
     reg  [10:0]  request_head;
     reg  [1:0]   request_read;
@@ -111,16 +111,16 @@ module dci_alloc (
     wire [8:0]   even_first;
     wire [8:0]   even_second;
     wire [31:0]  even_first_group;
-    wire [31:0]  even_group_free;
     wire [31:0]  even_group_below;
-    wire [127:0] even_group_code;
+    wire [511:0] even_lowest;
+    wire [511:0] even_at_or_below;
     wire [511:0] taken_even;
     wire         odd_first_valid;
     wire [8:0]   odd_first;
     wire [8:0]   odd_second;
-    wire [31:0]  odd_group_free;
     wire [31:0]  odd_group_below;
-    wire [127:0] odd_group_code;
+    wire [511:0] odd_lowest;
+    wire [511:0] odd_at_or_below;
     wire [511:0] taken_odd;
     wire [31:0]  take_even_first;
     wire         take_even_second;
@@ -135,9 +135,9 @@ module dci_alloc (
         .first_index  (even_first),
         .second_index (even_second),
         .first_group  (even_first_group),
-        .group_free   (even_group_free),
         .group_below  (even_group_below),
-        .group_code   (even_group_code),
+        .lowest       (even_lowest),
+        .at_or_below  (even_at_or_below),
         .taken        (taken_even)
     );
 
@@ -149,25 +149,27 @@ module dci_alloc (
         .first_index  (odd_first),
         .second_index (odd_second),
         .first_group  (),
-        .group_free   (odd_group_free),
         .group_below  (odd_group_below),
-        .group_code   (odd_group_code),
+        .lowest       (odd_lowest),
+        .at_or_below  (odd_at_or_below),
         .taken        (taken_odd)
     );
 
     // lowest free slot of all, per group
     // Even and odd group g hold the same 32 slots, so the even first slot of group g is the lowest
     // of all when the odd half has nothing below group g and nothing lower in it. Each group
-    // decides alone, and a single's take reaches the map without a 32-way decision.
+    // decides alone, and a single's take reaches the map without a 32-way decision. The lowest
+    // one-hot of one half is masked with the other half's prefix rather than comparing encoded
+    // positions, which saves the encoder and the comparator on the take path.
     reg  [31:0]  even_lowest_here;
     reg  [31:0]  odd_lowest_here;
 
     always @(*) begin
         for (integer g = 0; g < 32; g = g + 1) begin
             even_lowest_here[g] = !odd_group_below[g]
-                && (!odd_group_free[g] || (even_group_code[4*g +: 4] <= odd_group_code[4*g +: 4]));
+                && |(even_lowest[16*g +: 16] & ~{odd_at_or_below[16*g +: 15], 1'b0});
             odd_lowest_here[g] = !even_group_below[g]
-                && (!even_group_free[g] || (odd_group_code[4*g +: 4] < even_group_code[4*g +: 4]));
+                && |(odd_lowest[16*g +: 16] & ~even_at_or_below[16*g +: 16]);
         end
     end
 
@@ -185,22 +187,21 @@ module dci_alloc (
     wire         need_pair = second_part ? (head_count == 2'd3) : (head_count != 2'd0);
     wire         last_append = second_part || (head_count < 2'd2);
 
-    // The free count equals the number of set bits in the map, except in a replay, which holds
-    // its slots already, so it tells whether the slots exist without waiting for the find-first.
-    // A pair that is not mixed then has two slots in the half that holds any.
+    // The free count equals the number of set bits in the map, so it tells whether the slots
+    // exist without waiting for the find-first. A pair that is not mixed then has two slots in
+    // the half that holds any.
     wire         mixed = even_first_valid && odd_first_valid;
     wire         slots_ok = need_pair ? (free_slots >= 11'd2) : (free_slots != 11'd0);
 
     // The cycle after a pair from one half whose links fall in one table stays empty, because
     // the list writes the second link then.
-    // The list's link check comes late, so the map is cleared without it. An append that the
-    // check holds back keeps its slots in its registers and starts with them in the next cycle,
-    // in which no check can hold, because the list has no append in A0.
+    // The list's link check comes late, so it reaches only append_valid and replay. The take
+    // commits the request, its slots and its tag place without it. An append that the check
+    // holds back stays in its registers and is sent in the next cycle, in which no check can
+    // hold, because the list has no append in A0.
     reg          replay;
 
-    wire         start_ready = (request_count != 3'd0) && (tag_space != 3'd0) && slots_ok;
-    wire         start = start_ready && !link_conflict;
-    wire         take = start_ready && !replay;
+    wire         take = (request_count != 3'd0) && (tag_space != 3'd0) && slots_ok && !replay;
     wire         pair_even = need_pair && !mixed && even_first_valid;
     wire         pair_odd = need_pair && !mixed && !even_first_valid;
     wire         single_even = !need_pair && even_lower;
@@ -212,10 +213,10 @@ module dci_alloc (
     assign take_odd_first = {32{take}} & ({32{need_pair}} | odd_lowest_here);
     assign take_odd_second = take && pair_odd;
 
-    // counts formed ahead of the start, which only selects
+    // counts formed ahead of the take, which only selects
     wire [10:0]  free_slots_kept = free_slots + {10'd0, free_valid};
 
-    assign request_pop = start && last_append;
+    assign request_pop = take && last_append;
 
     wire [511:0] freed_even;
     wire [511:0] freed_odd;
@@ -249,23 +250,23 @@ module dci_alloc (
             second_part <= 1'b0;
             free_slots <= 11'd1024;
         end else begin
-            append_valid <= start;
-            replay <= replay ? !start : (take && link_conflict);
-            if (start) begin
+            append_valid <= replay || (take && !link_conflict);
+            replay <= take && link_conflict;
+            if (take) begin
                 second_part <= !last_append;
                 free_slots <= free_slots_kept - (need_pair ? 11'd2 : 11'd1);
             end else begin
                 free_slots <= free_slots_kept;
             end
         end
-        append_queue <= head_queue;
-        for (integer g = 0; g < 32; g = g + 1) begin
-            append_group[g] <= (head_queue[8:4] == g[4:0]);
-        end
-        for (integer b = 0; b < 16; b = b + 1) begin
-            append_member[b] <= (head_queue[3:0] == b[3:0]);
-        end
         if (!replay) begin
+            append_queue <= head_queue;
+            for (integer g = 0; g < 32; g = g + 1) begin
+                append_group[g] <= (head_queue[8:4] == g[4:0]);
+            end
+            for (integer b = 0; b < 16; b = b + 1) begin
+                append_member[b] <= (head_queue[3:0] == b[3:0]);
+            end
             append_pair <= need_pair;
             append_same_half <= !mixed;
             append_a_lower <= even_lower;
@@ -286,7 +287,7 @@ module dci_alloc (
     end
 
     // tag queue
-    // Every append holds a place from its start, so the output never stalls an append in flight.
+    // Every append holds a place from its take, so the output never stalls an append in flight.
     wire [29:0]  tag_entry [0:3];
     reg  [1:0]   tag_read;
     reg  [1:0]   tag_write_position;
@@ -306,7 +307,7 @@ module dci_alloc (
             tag_read <= tag_read + {1'b0, tag_pop};
             tag_write_position <= tag_write_position + {1'b0, tag_write};
             tag_count <= tag_count + {2'd0, tag_write} - {2'd0, tag_pop};
-            tag_space <= start ? (tag_space_kept - 3'd1) : tag_space_kept;
+            tag_space <= take ? (tag_space_kept - 3'd1) : tag_space_kept;
         end
     end
 
