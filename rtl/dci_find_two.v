@@ -11,9 +11,9 @@ module dci_find_two #(
     output wire [GROUP_BITS+LOW_BITS-1:0] first_index,
     output wire [GROUP_BITS+LOW_BITS-1:0] second_index,
     output wire [GROUPS-1:0]              first_group,
-    output wire [GROUPS-1:0]              group_free,
     output wire [GROUPS-1:0]              group_below,
-    output wire [GROUPS*LOW_BITS-1:0]     group_code,
+    output wire [GROUPS*GROUP_SIZE-1:0]   lowest,
+    output wire [GROUPS*GROUP_SIZE-1:0]   at_or_below,
     output wire [GROUPS*GROUP_SIZE-1:0]   taken
 );
 
@@ -21,7 +21,6 @@ module dci_find_two #(
     // search is logarithmic in depth rather than a chain through the group or the map.
 
     // lowest and second lowest within each group
-    wire [GROUPS*GROUP_SIZE-1:0] lowest;
     wire [GROUPS*GROUP_SIZE-1:0] second;
     wire [GROUPS*LOW_BITS-1:0]   lowest_code;
     wire [GROUPS*LOW_BITS-1:0]   second_code;
@@ -61,6 +60,7 @@ module dci_find_two #(
             end
 
             assign lowest[group*GROUP_SIZE +: GROUP_SIZE] = member_lowest;
+            assign at_or_below[group*GROUP_SIZE +: GROUP_SIZE] = any_up;
             assign second[group*GROUP_SIZE +: GROUP_SIZE] = member_second;
             assign lowest_code[group*LOW_BITS +: LOW_BITS] = code_lowest;
             assign second_code[group*LOW_BITS +: LOW_BITS] = code_second;
@@ -133,9 +133,7 @@ module dci_find_two #(
 
     assign first_valid = group_one_up[GROUPS-1];
     assign first_group = first_in_group;
-    assign group_free = group_any;
     assign group_below = one_below;
-    assign group_code = lowest_code;
     assign taken = taken_mask;
 
 endmodule
