@@ -113,32 +113,45 @@ module dci_retpath #(
     // retire pick and mux per bank
     // The pick rotates over the pool so that an entry is never passed over for longer than one
     // round, and the walker's read of the bank in the same cycle holds the picked entry.
+    // The pick of the next cycle is formed for both outcomes of this cycle's write and registered,
+    // so only the data multiplexer lies between the pick and the macro pins.
+    function automatic [POOL-1:0] rotate_pick(input [POOL-1:0] pending, input [4:0] after);
+        reg [POOL-1:0] upper;
+        reg [POOL-1:0] scope;
+        reg            found;
+        begin
+            for (integer position = 0; position < POOL; position = position + 1) begin
+                upper[position] = pending[position] && (position > after);
+            end
+            scope = (|upper) ? upper : pending;
+            found = 1'b0;
+            for (integer position = 0; position < POOL; position = position + 1) begin
+                rotate_pick[position] = scope[position] && !found;
+                found = found || scope[position];
+            end
+        end
+    endfunction
+
     wire [POOL-1:0] picked [0:3];
 
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : retire_port
             reg  [4:0]            last;
-            reg  [POOL-1:0]       candidate;
-            reg  [POOL-1:0]       upper;
             reg  [POOL-1:0]       choice;
+            reg                   seen;
+            reg  [POOL-1:0]       pending_held;
+            reg  [POOL-1:0]       pending_written;
             reg  [4:0]            choice_index;
             reg  [144:0]          choice_value;
-            reg                   seen;
-            reg                   use_upper;
             integer               position;
 
             always @(*) begin
-                for (position = 0; position < POOL; position = position + 1) begin
-                    candidate[position] = valid[position] && (entry_value[position][138:137] == bank);
-                    upper[position] = candidate[position] && (position > last);
-                end
-                use_upper = |upper;
-                seen = 1'b0;
                 choice_index = 5'd0;
                 choice_value = 145'd0;
                 for (position = 0; position < POOL; position = position + 1) begin
-                    choice[position] = (use_upper ? upper[position] : candidate[position]) && !seen;
-                    seen = seen || (use_upper ? upper[position] : candidate[position]);
+                    pending_held[position] = (valid[position] && (entry_value[position][138:137] == bank))
+                        || (take[position] && (beat_tag[position % 2][1:0] == bank));
+                    pending_written[position] = pending_held[position] && !choice[position];
                     if (choice[position]) begin
                         choice_index = choice_index | position[4:0];
                         choice_value = choice_value | {entry_value[position][146:139], entry_value[position][136:0]};
@@ -155,8 +168,15 @@ module dci_retpath #(
             always @(posedge clk) begin
                 if (reset) begin
                     last <= POOL - 1;
+                    choice <= {POOL{1'b0}};
+                    seen <= 1'b0;
                 end else if (bank_write[bank]) begin
                     last <= choice_index;
+                    choice <= rotate_pick(pending_written, choice_index);
+                    seen <= |pending_written;
+                end else begin
+                    choice <= rotate_pick(pending_held, last);
+                    seen <= |pending_held;
                 end
             end
         end
