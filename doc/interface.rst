@@ -338,7 +338,8 @@ DELAY[i]       4:0     DELAY        Wheel slots of delay for level ``i``.
 The STATUS fields are live. They show the state of the cycle before the one in
 which the core performs the read, so CREDITS and WHEEL_PTR move away from
 their reset values within the first cycles after a reset. FREE_SLOTS counts a
-slot as taken from the start of its append to its release cycle.
+slot as taken from the cycle in which the allocator takes it from the free map
+to its release cycle.
 
 Counters
 --------

@@ -107,8 +107,8 @@ Decisions taken while writing the pipeline model:
   the same cycle's bank writes. A1 needs no such bypass for a new head because its tag has not yet been issued.
 - A slot freed by W3 can be taken by the allocator in the next cycle.
 
-The RTL differs from the pipeline model in three points that the model does not need. The allocator starts no append
-in the cycle in which a pair whose links may share a link macro is in A0, so the next append never waits in A0. W3 marks
+The RTL differs from the pipeline model in three points that the model does not need. An append that the allocator
+takes while a pair whose links may share a link macro is in A0 enters A0 one cycle later, so it never waits there. W3 marks
 the next head awaited also when it has landed, which breaks the model's rule that only unlanded heads are awaited. That
 mark never matches a bank write, because a landed slot is not written again before its release clears the mark. The
 walker registers every bank write and updates the slot bits from that copy, so a slot lands in the model's sense one

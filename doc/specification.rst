@@ -80,18 +80,22 @@ The free map is split into an even and an odd half. Each half has its own
 512-bit two-level find-first (32 groups of 16) that yields its two lowest free
 slots. Both levels find the free slots below each position by prefix doubling,
 so the search is logarithmic in depth. Whether the lowest free slot of all is
-even is decided per group from the two halves' group results, and the take
-enables of an append meet the map at group level. A pair takes the lowest even
+even is decided per group: the lowest free slot of one half's group is masked
+with the free slots below it in the other half's group, so no position is
+encoded or compared on the way to the take. The take enables of an append meet
+the map at group level. A pair takes the lowest even
 and the lowest odd slot, or both from one half when the other has none. A single
 takes the lowest free slot. The map is cleared in the cycle in which an append
-starts, and a slot freed by W3 can be taken in the next cycle.
+is taken, and a slot freed by W3 can be taken in the next cycle.
 
-The list's link check (below) arrives late in the cycle, so the map is cleared
-without waiting for it. When the check holds an append back, its slots are
-already out of the map, and the append keeps them in its registers and starts
-with them in the next cycle, in which the check can't hold because A0 is empty.
-A slot that W3 frees in the held-back cycle is then taken one cycle later than
-otherwise.
+The list's link check (below) arrives late in the cycle, so the take does not
+wait for it. The take clears the slots from the map and counts them in
+FREE_SLOTS, reserves a place in the tag FIFO, and removes the request from the
+request queue with its last append. The check only decides whether the append
+enters A0 in the next cycle. When it holds the append back, the append stays in
+its registers and enters A0 one cycle later, in which the check can't hold
+because A0 is empty. No append is taken in that cycle, so a slot that W3 frees
+in the held-back cycle is taken one cycle later than otherwise.
 
 The ring order of a pair is chosen in append stage A1 from the tail parity,
 not from the tail read. For a non-empty queue and a pair of both parities,
@@ -103,17 +107,17 @@ the parity of the tail, both link writes fall in one macro, and A1 writes the
 second link one cycle later.
 
 To keep that cycle clear, A0 flags a pair of one parity whose parity may equal
-the tail's, and the allocator starts no append in the cycle of the flag. A0
-takes the queue as non-empty when A1 appends to it in the same cycle or its
-non-empty bit is set, and takes the tail parity from that append's last slot
-or else from the tail parity flop. A0 does not see a W3 that empties the
-queue, so the free cycle is also spent when A1 then finds the queue empty.
-Every other append starts in the cycle after the previous one, also when all
-free slots have one parity.
+the tail's, and the append that the allocator takes in the cycle of the flag
+enters A0 one cycle later. A0 takes the queue as non-empty when A1 appends to
+it in the same cycle or its non-empty bit is set, and takes the tail parity
+from that append's last slot or else from the tail parity flop. A0 does not
+see a W3 that empties the queue, so the free cycle is also spent when A1 then
+finds the queue empty. Every other append starts in the cycle after the
+previous one, also when all free slots have one parity.
 
 Tags leave through a FIFO of four transfers. An append reserves its place in
-the FIFO when it starts, so ``tag_ready`` low never stalls an append that has
-started. The tag of an append enters the FIFO in A1, after its slots are
+the FIFO when it is taken, so ``tag_ready`` low never stalls an append that has
+been taken. The tag of an append enters the FIFO in A1, after its slots are
 linked, so the data of a slot can't return before the slot's awaited bit is
 set.
 
@@ -203,9 +207,11 @@ The pool is common to the four banks. From the cycle after an entry is
 written, its bank can retire it into its two macros, one entry per bank and
 cycle, except in a cycle in which the walker reads that bank. The walker always
 wins the bank port. Each bank picks among its pending entries in rotation, so
-no entry waits longer than one round. The retire selection and the 128-bit data
-multiplexer of each bank sit beside the pool, and one bus of 136 bits (data and
-macro address) runs from the pool to each bank.
+no entry waits longer than one round. The pick of each bank is formed one
+cycle ahead from the next state of the pool, for both outcomes of the current
+write, and registered. The registered pick and the 128-bit data multiplexer of
+each bank sit beside the pool, and one bus of 136 bits (data and macro address)
+runs from the pool to each bank.
 
 The walker registers the write of each bank (valid, macro address and queue),
 and only that copy updates the slot bits and wakes queues, one cycle after the
@@ -620,7 +626,7 @@ Variant                                 Testbench run
 
 Writing the models settled the following points, which the sections above
 already follow. A pair for an empty queue, and a pair of one parity, go in
-ascending slot order. The tag FIFO entry is reserved when the append starts and
+ascending slot order. The tag FIFO entry is reserved when the append is taken and
 written in A1, because the ring order is known only there. W3 takes both the
 has-next bit and the link value from a link write of the same cycle, including
 the second write of a two-cycle append. When W3 empties a queue and A1 appends
@@ -751,10 +757,11 @@ one cycle of 1.25 ns at the SS corner.
   compare with the registered bank writes into one flop. It is the only
   register file read that meets a 1,024-way lookup. The head-landed and
   awaited bits are set from that flop one cycle later.
-* The retire selection and multiplexer over the pool into each bank. The
-  bank write is registered in the walker before it reaches the landed,
-  awaited and head-landed bits and the wake-up count, so the retire
-  selection ends at the macro pins and the pool.
+* The retire selection of each bank, from the pool's next state into the
+  registered pick, and from the registered pick through the data multiplexer
+  to the macro pins, which take 10% derate and the macro setup time. The bank
+  write is registered in the walker before it reaches the landed, awaited and
+  head-landed bits and the wake-up count.
 * The 512-way ready arbitration of W0, with the wrap selection after both
   searches. The head-landed forward of W4 enters the ready vector from that
   flop and a registered decode of the queue.
