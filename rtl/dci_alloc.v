@@ -295,7 +295,11 @@ module dci_alloc (
 
     wire         tag_load = !tag_valid || tag_ready;
     wire         tag_pop = tag_load && (tag_count != 3'd0);
-    wire [2:0]   tag_space_kept = tag_space + {2'd0, tag_pop};
+
+    // tag_ready comes late on its port budget, so the counts are formed for both outcomes of the
+    // pop and tag_ready only selects.
+    wire [2:0]   tag_count_kept = tag_count + {2'd0, tag_write};
+    wire [2:0]   tag_space_kept = take ? (tag_space - 3'd1) : tag_space;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -304,10 +308,15 @@ module dci_alloc (
             tag_count <= 3'd0;
             tag_space <= 3'd4;
         end else begin
-            tag_read <= tag_read + {1'b0, tag_pop};
             tag_write_position <= tag_write_position + {1'b0, tag_write};
-            tag_count <= tag_count + {2'd0, tag_write} - {2'd0, tag_pop};
-            tag_space <= take ? (tag_space_kept - 3'd1) : tag_space_kept;
+            if (tag_pop) begin
+                tag_read <= tag_read + 2'd1;
+                tag_count <= tag_count_kept - 3'd1;
+                tag_space <= tag_space_kept + 3'd1;
+            end else begin
+                tag_count <= tag_count_kept;
+                tag_space <= tag_space_kept;
+            end
         end
     end
 
