@@ -768,8 +768,10 @@ one cycle of 1.25 ns at the SS corner.
 
 The port budgets are listed in the `interface <interface.rst>`__ chapter.
 Every timed port has its register at the boundary, so the path inside the
-block between a pin and its register is short. The paths from ``tag_ready``
-and ``desc_ready`` add only the load enable of one output register.
+block between a pin and its register is short. The path from ``desc_ready``
+adds only the load enable of one output register. The path from ``tag_ready``
+adds the load enable of the tag port register and the select of the tag FIFO
+counts, which are formed ahead for both outcomes of the pop.
 
 The two clocks have no phase relation. The paths between them are the three
 synchronizer inputs and the two groups of holding registers, and every one
