@@ -96,7 +96,6 @@ module dci_find_two #(
     // the first group holds the lowest, and the second lowest too when it holds two
     // The take enables meet the 512 bits at group level. The first take comes per group, so the
     // user can form it from group-local terms and no late decision has to reach all 32 groups.
-    // The masks are formed ahead, so each take enters the cleared bits through one AND-OR.
     reg [GROUPS-1:0] first_in_group;
     reg [GROUPS-1:0] second_in_first;
     reg [GROUPS-1:0] second_in_next;
@@ -105,19 +104,15 @@ module dci_find_two #(
     reg [GROUPS-1:0] first_bit [0:GROUP_BITS+LOW_BITS-1];
     reg [GROUPS-1:0] second_bit [0:GROUP_BITS+LOW_BITS-1];
     reg [GROUPS*GROUP_SIZE-1:0] taken_mask;
-    reg [GROUP_SIZE-1:0] first_mask;
-    reg [GROUP_SIZE-1:0] second_mask;
 
     always @(*) begin
         for (integer g = 0; g < GROUPS; g = g + 1) begin
             first_in_group[g] = group_any[g] && !one_below[g];
             second_in_first[g] = group_two[g] && !one_below[g];
             second_in_next[g] = group_any[g] && one_below[g] && !two_below[g];
-            first_mask = {GROUP_SIZE{!one_below[g]}} & lowest[g*GROUP_SIZE +: GROUP_SIZE];
-            second_mask = ({GROUP_SIZE{!one_below[g]}} & (lowest[g*GROUP_SIZE +: GROUP_SIZE] | second[g*GROUP_SIZE +: GROUP_SIZE]))
-                | ({GROUP_SIZE{one_below[g] && !two_below[g]}} & lowest[g*GROUP_SIZE +: GROUP_SIZE]);
-            taken_mask[g*GROUP_SIZE +: GROUP_SIZE] = ({GROUP_SIZE{first_take[g]}} & first_mask)
-                | ({GROUP_SIZE{second_take}} & second_mask);
+            taken_mask[g*GROUP_SIZE +: GROUP_SIZE] = ({GROUP_SIZE{(first_take[g] || second_take) && !one_below[g]}} & lowest[g*GROUP_SIZE +: GROUP_SIZE])
+                | ({GROUP_SIZE{second_take && !one_below[g]}} & second[g*GROUP_SIZE +: GROUP_SIZE])
+                | ({GROUP_SIZE{second_take && one_below[g] && !two_below[g]}} & lowest[g*GROUP_SIZE +: GROUP_SIZE]);
             first_term[g] = first_in_group[g] ? {g[GROUP_BITS-1:0], lowest_code[g*LOW_BITS +: LOW_BITS]} : {(GROUP_BITS+LOW_BITS){1'b0}};
             second_term[g] = ({(GROUP_BITS+LOW_BITS){second_in_first[g]}} & {g[GROUP_BITS-1:0], second_code[g*LOW_BITS +: LOW_BITS]})
                 | ({(GROUP_BITS+LOW_BITS){second_in_next[g]}} & {g[GROUP_BITS-1:0], lowest_code[g*LOW_BITS +: LOW_BITS]});
