@@ -83,10 +83,10 @@ so the search is logarithmic in depth. Whether the lowest free slot of all is
 even is decided per group: the lowest free slot of one half's group is masked
 with the free slots below it in the other half's group, so no position is
 encoded or compared on the way to the take. The take enables of an append meet
-the map at group level. A pair takes the lowest even
-and the lowest odd slot, or both from one half when the other has none. A single
-takes the lowest free slot. The map is cleared in the cycle in which an append
-is taken, and a slot freed by W3 can be taken in the next cycle.
+the map at group level. A pair takes the lowest even and the lowest odd slot,
+or both from one half when the other has none. A single takes the lowest free
+slot. The map is cleared in the cycle in which an append is taken, and a slot
+freed by W3 can be taken in the next cycle.
 
 The list's link check (below) arrives late in the cycle, so the take does not
 wait for it. The take clears the slots from the map and counts them in
