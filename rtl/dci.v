@@ -198,6 +198,8 @@ module dci #(
     wire [9:0]  new_head_slot;
     wire        pick_valid;
     wire [8:0]  pick_queue;
+    wire [31:0] pick_group;
+    wire [15:0] pick_member;
     wire        pick_enable;
     wire        head_read_valid;
     wire [8:0]  head_read_queue;
@@ -234,6 +236,8 @@ module dci #(
         .new_head_slot    (new_head_slot),
         .head_read_valid  (head_read_valid),
         .head_read_queue  (head_read_queue),
+        .head_read_group  (pick_group),
+        .head_read_member (pick_member),
         .head_slot        (head_slot),
         .next_slot        (next_slot),
         .next_read        (next_read),
@@ -304,6 +308,8 @@ module dci #(
         .pick_enable    (pick_enable),
         .pick_valid     (pick_valid),
         .pick_queue     (pick_queue),
+        .pick_group     (pick_group),
+        .pick_member    (pick_member),
         .release_valid  (release_valid),
         .release_queue  (release_queue),
         .head_landed    (head_landed),

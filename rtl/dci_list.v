@@ -26,6 +26,8 @@ module dci_list (
 
     input  wire         head_read_valid,
     input  wire [8:0]   head_read_queue,
+    input  wire [31:0]  head_read_group,
+    input  wire [15:0]  head_read_member,
     output wire [9:0]   head_slot,
     output wire [9:0]   next_slot,
     output wire [9:0]   next_read,
@@ -403,6 +405,25 @@ module dci_list (
     endgenerate
 
     // release stage W1: head read, flop array reads
+    // The arrays are read through the one-hot group and member picks, group first, so that each
+    // group line stays within its own 16 rows and each member line meets one gate per bit.
+    reg  [11:0] member_entry [0:15];
+    reg  [11:0] picked_entry;
+
+    always @(*) begin
+        for (integer member = 0; member < 16; member = member + 1) begin
+            member_entry[member] = 12'd0;
+            for (integer group = 0; group < 32; group = group + 1) begin
+                member_entry[member] = member_entry[member] | ({12{head_read_group[group]}}
+                    & {head_linked[16*group+member], head_sel[16*group+member], head_new[10*(16*group+member) +: 10]});
+            end
+        end
+        picked_entry = 12'd0;
+        for (integer member = 0; member < 16; member = member + 1) begin
+            picked_entry = picked_entry | ({12{head_read_member[member]}} & member_entry[member]);
+        end
+    end
+
     // The registered head has-next value of an append in W0's cycle is not yet in its row.
     wire w1_linked_same = linked_write && (head_write_queue == head_read_queue);
 
@@ -413,9 +434,9 @@ module dci_list (
             w2_valid <= head_read_valid;
         end
         w2_queue <= head_read_queue;
-        w2_sel <= head_sel[head_read_queue];
-        w2_new <= head_new[10*head_read_queue +: 10];
-        w2_linked <= w1_linked_same ? linked_value : head_linked[head_read_queue];
+        w2_sel <= picked_entry[10];
+        w2_new <= picked_entry[9:0];
+        w2_linked <= w1_linked_same ? linked_value : picked_entry[11];
     end
 
     // The field select and the link selects below load only with a valid stage, so that

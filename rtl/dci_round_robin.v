@@ -8,7 +8,9 @@ module dci_round_robin #(
     input  wire [GROUP_BITS+LOW_BITS-1:0] last,
     output wire                           grant_valid,
     output wire [GROUP_BITS+LOW_BITS-1:0] grant_index,
-    output wire [GROUPS*GROUP_SIZE-1:0]   grant_onehot
+    output wire [GROUPS*GROUP_SIZE-1:0]   grant_onehot,
+    output wire [GROUPS-1:0]              grant_group,
+    output wire [GROUP_SIZE-1:0]          grant_member
 );
 
     // Every find-first below takes the requests below each position by prefix doubling, so the
@@ -94,6 +96,8 @@ module dci_round_robin #(
     reg [GROUPS-1:0]                any_bit [0:GROUP_BITS+LOW_BITS-1];
     reg [GROUPS*GROUP_SIZE-1:0]     upper_onehot;
     reg [GROUPS*GROUP_SIZE-1:0]     any_onehot;
+    reg [GROUP_SIZE-1:0]            upper_member;
+    reg [GROUP_SIZE-1:0]            any_member;
 
     always @(*) begin
         for (integer g = 0; g < GROUPS; g = g + 1) begin
@@ -108,6 +112,12 @@ module dci_round_robin #(
             end
             upper_onehot[g*GROUP_SIZE +: GROUP_SIZE] = upper_group[g] ? upper_candidate[g*GROUP_SIZE +: GROUP_SIZE] : {GROUP_SIZE{1'b0}};
             any_onehot[g*GROUP_SIZE +: GROUP_SIZE] = any_group[g] ? any_candidate[g*GROUP_SIZE +: GROUP_SIZE] : {GROUP_SIZE{1'b0}};
+        end
+        upper_member = {GROUP_SIZE{1'b0}};
+        any_member = {GROUP_SIZE{1'b0}};
+        for (integer g = 0; g < GROUPS; g = g + 1) begin
+            upper_member = upper_member | upper_onehot[g*GROUP_SIZE +: GROUP_SIZE];
+            any_member = any_member | any_onehot[g*GROUP_SIZE +: GROUP_SIZE];
         end
     end
 
@@ -130,5 +140,7 @@ module dci_round_robin #(
     assign grant_valid = any_group_up[GROUPS-1];
     assign grant_index = use_upper ? upper_index : any_index;
     assign grant_onehot = use_upper ? upper_onehot : any_onehot;
+    assign grant_group = use_upper ? upper_group : any_group;
+    assign grant_member = use_upper ? upper_member : any_member;
 
 endmodule

@@ -7,6 +7,8 @@ module dci_sched (
     input  wire         pick_enable,
     output reg          pick_valid,
     output reg  [8:0]   pick_queue,
+    output reg  [31:0]  pick_group,
+    output reg  [15:0]  pick_member,
 
     input  wire         release_valid,
     input  wire [8:0]   release_queue,
@@ -37,6 +39,8 @@ module dci_sched (
     wire          grant_valid;
     wire [8:0]    grant_index;
     wire [511:0]  grant_onehot;
+    wire [31:0]   grant_group;
+    wire [15:0]   grant_member;
     reg  [8:0]    last_grant;
 
     // occupancy port
@@ -297,9 +301,13 @@ module dci_sched (
         .last         (last_grant),
         .grant_valid  (grant_valid),
         .grant_index  (grant_index),
-        .grant_onehot (grant_onehot)
+        .grant_onehot (grant_onehot),
+        .grant_group  (grant_group),
+        .grant_member (grant_member)
     );
 
+    // The pick is also registered as one-hot group and member grants, so that W1 reads the
+    // list's flop arrays through AND-OR trees and no binary decode of the queue lies on them.
     always @(posedge clk) begin
         if (reset) begin
             pick_valid <= 1'b0;
@@ -311,6 +319,8 @@ module dci_sched (
             end
         end
         pick_queue <= grant_index;
+        pick_group <= grant_group;
+        pick_member <= grant_member;
     end
 
 endmodule
