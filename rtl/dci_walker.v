@@ -115,65 +115,78 @@ module dci_walker (
     assign free_valid = w3_valid;
     assign free_slot = w3_slot;
 
-    reg [3:0] next_written;
+    reg [3:0] read_written;
+    reg [3:0] forward_written;
     integer   write_port;
 
     always @(*) begin
         for (write_port = 0; write_port < 4; write_port = write_port + 1) begin
-            next_written[write_port] = retired[write_port]
-                && (next_slot[1:0] == write_port[1:0])
-                && (next_slot[9:2] == retired_address[8*write_port +: 8]);
+            read_written[write_port] = retired[write_port]
+                && (next_read[1:0] == write_port[1:0])
+                && (next_read[9:2] == retired_address[8*write_port +: 8]);
+            forward_written[write_port] = retired[write_port]
+                && (next_forward[1:0] == write_port[1:0])
+                && (next_forward[9:2] == retired_address[8*write_port +: 8]);
         end
     end
 
-    // both landed lookups run beside the forward compare, which then only selects
-    // The lookup of the link read is an AND-OR tree on predecoded halves of the slot number,
-    // because it follows the register-file read in the same cycle.
+    // landed lookup of the link read
+    // The lookup is an AND-OR tree on predecoded halves of the slot number, group first, because
+    // it follows the register-file read in the same cycle. It ends in a flop of its own, and
+    // whether it applies is registered beside it.
     reg  [31:0] read_group;
     reg  [31:0] read_member;
-    reg  [31:0] group_landed;
+    reg  [31:0] member_landed;
 
     always @(*) begin
         for (integer line = 0; line < 32; line = line + 1) begin
             read_group[line] = (next_read[9:5] == line[4:0]);
             read_member[line] = (next_read[4:0] == line[4:0]);
         end
-        for (integer group = 0; group < 32; group = group + 1) begin
-            group_landed[group] = |(read_member & landed[32*group +: 32]);
+        for (integer member = 0; member < 32; member = member + 1) begin
+            member_landed[member] = 1'b0;
+            for (integer group = 0; group < 32; group = group + 1) begin
+                member_landed[member] = member_landed[member] || (read_group[group] && landed[32*group+member]);
+            end
         end
     end
 
-    wire read_landed = |(read_group & group_landed);
-    wire next_landed = (next_forwarded ? landed[next_forward] : read_landed) || (|next_written);
+    wire read_landed = (|(read_member & member_landed)) || (|read_written);
+    wire forward_landed = landed[next_forward] || (|forward_written);
 
     // W4: descriptor, head-landed and awaited updates
-    // The result of the landed check is registered before it reaches the 512 queue rows and the
-    // awaited decode, so the link read ends at one flop. The scheduler forwards the registered
+    // The landed check is registered in parts before it reaches the 512 queue rows and the
+    // awaited decode, so the link read ends at one flop. The scheduler forwards the head-landed
     // result to its ready vector, so the queue is still ready in the cycle after its W3.
     reg          w4_valid;
     reg  [8:0]   w4_queue;
     reg  [1:0]   w4_bank;
     reg          w4_has_next;
     reg  [9:0]   w4_next;
-    reg          w4_head_landed;
+    reg          w4_read_check;
+    reg          w4_read_landed;
+    reg          w4_forward_landed;
 
     always @(posedge clk) begin
         if (reset) begin
             w4_valid <= 1'b0;
             w4_has_next <= 1'b0;
-            w4_head_landed <= 1'b0;
+            w4_read_check <= 1'b0;
+            w4_forward_landed <= 1'b0;
         end else begin
             w4_valid <= w3_valid;
             w4_has_next <= w3_valid && has_next;
-            w4_head_landed <= w3_valid && has_next && next_landed;
+            w4_read_check <= w3_valid && has_next && !next_forwarded;
+            w4_forward_landed <= w3_valid && has_next && next_forwarded && forward_landed;
         end
         w4_queue <= w3_queue;
         w4_bank <= w3_slot[1:0];
         w4_next <= next_slot;
+        w4_read_landed <= read_landed;
     end
 
-    // one flop of its own, because the forward into the ready vector sits on the arbitration
-    assign head_landed = w4_head_landed;
+    // three flops and one gate, because the forward into the ready vector sits on the arbitration
+    assign head_landed = (w4_read_check && w4_read_landed) || w4_forward_landed;
 
     // The new head is marked awaited whether or not it has landed, to keep the landed lookup
     // off the awaited bits. A landed slot is not written again before it is freed, and the
