@@ -255,6 +255,11 @@ its head has landed (which implies that it is non-empty), it is due and it is
 not busy. The busy bit is set by the pick and cleared by the queue's W3, so a
 queue is picked at most once in four cycles.
 
+W0 registers the pick three times: as the binary queue number, as a one-hot
+group grant of 32 bits and as a one-hot member grant of 16 bits. The member
+grant is the OR over the groups of the one-hot grant, so both one-hot forms
+are as deep as the binary one.
+
 Release walker
 --------------
 
@@ -267,7 +272,9 @@ W0
 
 W1
    reads ``head[q]`` from the head table and ``head_new[q]``, ``head_sel[q]``
-   and ``head_linked[q]`` from the flops.
+   and ``head_linked[q]`` from the flops. The flop arrays are read through
+   AND-OR trees on the one-hot picks, first by group and then by member, so
+   no decode of the binary queue number lies on these reads.
 
 W2
    selects the head ``h`` and reads ``link[h]``. The register file returns
@@ -291,11 +298,15 @@ W4
    slot. The value of an A1 that appended to ``q`` in W3's or W4's cycle
    wins, because that append links the new head itself.
 
-W3 registers the next slot and the result of its landed check for W4, so that
-the register file read of W3 reaches neither the 512 head-landed bits nor the
-1,024 awaited bits, and the has-next lookup of W4 starts from a register. The
-ready vector of W0 sees the head-landed set of W4 in the same cycle, so the
-queue can be picked in the cycle after its W3. The bank is read from the
+W3 registers the next slot and its landed check for W4, so that the register
+file read of W3 reaches neither the 512 head-landed bits nor the 1,024 awaited
+bits, and the has-next lookup of W4 starts from a register. The check is
+registered in three parts: the landed lookup of the link read with its match
+against the registered bank writes, whether that lookup applies (a valid W3
+with a next slot that was not forwarded), and the whole check of a forwarded
+link. W4 joins them in one gate. The ready vector of W0 sees the head-landed
+set of W4 in the same cycle, so the queue can be picked in the cycle after its
+W3. The bank is read from the
 registered head in W3, so that the head table read of W2 reaches only the link
 tables and the bank port arbitration starts from flops.
 
@@ -576,7 +587,7 @@ Output skid
 
 Head flop array
    512 entries of 10 bits plus 512 select bits, 5,632 flops. W1 reads one
-   entry through a 512-to-1 multiplexer of 10 bits. One entry per cycle is
+   entry through AND-OR trees on the one-hot group and member picks. One entry per cycle is
    written, one cycle after its A1, through a per-queue clock gate.
 
 Release latency
@@ -750,14 +761,17 @@ one cycle of 1.25 ns at the SS corner.
 * W3's landed check, from the link read through the landed lookup and the
   compare with the registered bank writes into one flop. It is the only
   register file read that meets a 1,024-way lookup. The head-landed and
-  awaited bits are set from that flop one cycle later.
+  awaited bits are set one cycle later from registers, the head-landed bit
+  through one gate on that flop and two registered beside it.
 * The retire selection and multiplexer over the pool into each bank. The
   bank write is registered in the walker before it reaches the landed,
   awaited and head-landed bits and the wake-up count, so the retire
   selection ends at the macro pins and the pool.
 * The 512-way ready arbitration of W0, with the wrap selection after both
-  searches. The head-landed forward of W4 enters the ready vector from that
-  flop and a registered decode of the queue.
+  searches. The head-landed forward of W4 enters the ready vector from one
+  gate on three flops and a registered decode of the queue.
+* The W1 reads of the head flop array, ``head_sel`` and ``head_linked``, which
+  start from the one-hot picks.
 
 The port budgets are listed in the `interface <interface.rst>`__ chapter.
 Every timed port has its register at the boundary, so the path inside the
