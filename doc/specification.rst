@@ -301,12 +301,14 @@ W4
 W3 registers the next slot and its landed check for W4, so that the register
 file read of W3 reaches neither the 512 head-landed bits nor the 1,024 awaited
 bits, and the has-next lookup of W4 starts from a register. The check is
-registered in three parts: the landed lookup of the link read with its match
-against the registered bank writes, whether that lookup applies (a valid W3
-with a next slot that was not forwarded), and the whole check of a forwarded
-link. W4 joins them in one gate. The ready vector of W0 sees the head-landed
-set of W4 in the same cycle, so the queue can be picked in the cycle after its
-W3. The bank is read from the
+registered in three parts. The walker registers the landed lookup of the link
+read with its match against the registered bank writes. The scheduler
+registers, for the group of 16 queues that holds ``q``, whether that lookup
+applies (a valid W3 with a next slot that was not forwarded) and the whole
+check of a forwarded link. In W4 the head-landed bit of ``q`` is set from
+these flops and the registered member decode of ``q`` through two gates. The
+ready vector of W0 sees the head-landed set of W4 in the same cycle, so the
+queue can be picked in the cycle after its W3. The bank is read from the
 registered head in W3, so that the head table read of W2 reaches only the link
 tables and the bank port arbitration starts from flops.
 
@@ -761,15 +763,15 @@ one cycle of 1.25 ns at the SS corner.
 * W3's landed check, from the link read through the landed lookup and the
   compare with the registered bank writes into one flop. It is the only
   register file read that meets a 1,024-way lookup. The head-landed and
-  awaited bits are set one cycle later from registers, the head-landed bit
-  through one gate on that flop and two registered beside it.
+  awaited bits are set one cycle later from registers.
 * The retire selection and multiplexer over the pool into each bank. The
   bank write is registered in the walker before it reaches the landed,
   awaited and head-landed bits and the wake-up count, so the retire
   selection ends at the macro pins and the pool.
 * The 512-way ready arbitration of W0, with the wrap selection after both
-  searches. The head-landed forward of W4 enters the ready vector from one
-  gate on three flops and a registered decode of the queue.
+  searches. The head-landed forward of W4 enters the ready vector through
+  two gates on the lookup flop and the scheduler's registered parts of the
+  check.
 * The W1 reads of the head flop array, ``head_sel`` and ``head_linked``, which
   start from the one-hot picks.
 

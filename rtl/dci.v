@@ -296,7 +296,9 @@ module dci #(
     endgenerate
 
     // release
-    wire        head_landed;
+    wire        landed_check;
+    wire        landed_forward;
+    wire        landed_read;
     wire [3:0]  wake_valid;
     wire [35:0] wake_queue;
 
@@ -312,7 +314,9 @@ module dci #(
         .pick_member    (pick_member),
         .release_valid  (release_valid),
         .release_queue  (release_queue),
-        .head_landed    (head_landed),
+        .landed_check   (landed_check),
+        .landed_forward (landed_forward),
+        .landed_read    (landed_read),
         .new_head_valid (new_head_valid),
         .new_head_queue (new_head_queue),
         .wake_valid     (wake_valid),
@@ -353,7 +357,9 @@ module dci #(
         .bank_write         (bank_write),
         .bank_write_address (bank_write_address),
         .bank_write_queue   (bank_write_queue),
-        .head_landed        (head_landed),
+        .landed_check       (landed_check),
+        .landed_forward     (landed_forward),
+        .landed_read        (landed_read),
         .wake_valid         (wake_valid),
         .wake_queue         (wake_queue),
         .free_valid         (free_valid),

@@ -12,7 +12,9 @@ module dci_sched (
 
     input  wire         release_valid,
     input  wire [8:0]   release_queue,
-    input  wire         head_landed,
+    input  wire         landed_check,
+    input  wire         landed_forward,
+    input  wire         landed_read,
     input  wire         new_head_valid,
     input  wire [8:0]   new_head_queue,
     input  wire [3:0]   wake_valid,
@@ -182,21 +184,29 @@ module dci_sched (
     );
 
     // head-landed result of the previous cycle's W3
-    // The release queue is decoded in W3 and registered, so the result reaches its row, and the
-    // ready vector of the arbiter, through two gates.
-    reg  [31:0]  landed_group;
+    // The release queue is decoded in W3 and registered with the parts of the landed check that
+    // are known early, so the lookup of the link read reaches its row, and the ready vector of the
+    // arbiter, through two gates.
+    reg  [31:0]  check_group;
+    reg  [31:0]  forward_group;
     reg  [15:0]  landed_member;
 
     always @(posedge clk) begin
         for (integer line = 0; line < 32; line = line + 1) begin
-            landed_group[line] <= (release_queue[8:4] == line[4:0]);
+            if (reset) begin
+                check_group[line] <= 1'b0;
+                forward_group[line] <= 1'b0;
+            end else begin
+                check_group[line] <= landed_check && (release_queue[8:4] == line[4:0]);
+                forward_group[line] <= landed_forward && (release_queue[8:4] == line[4:0]);
+            end
         end
         for (integer line = 0; line < 16; line = line + 1) begin
             landed_member[line] <= (release_queue[3:0] == line[3:0]);
         end
     end
 
-    wire [31:0] landed_line = {32{head_landed}} & landed_group;
+    wire [31:0] landed_line = ({32{landed_read}} & check_group) | forward_group;
 
     generate
         for (queue = 0; queue < 512; queue = queue + 1) begin : head_landed_decode

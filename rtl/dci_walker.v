@@ -29,7 +29,9 @@ module dci_walker (
     input  wire [31:0]  bank_write_address,
     input  wire [35:0]  bank_write_queue,
 
-    output wire         head_landed,
+    output wire         landed_check,
+    output wire         landed_forward,
+    output wire         landed_read,
     output wire [3:0]   wake_valid,
     output wire [35:0]  wake_queue,
     output wire         free_valid,
@@ -132,8 +134,9 @@ module dci_walker (
 
     // landed lookup of the link read
     // The lookup is an AND-OR tree on predecoded halves of the slot number, group first, because
-    // it follows the register-file read in the same cycle. It ends in a flop of its own, and
-    // whether it applies is registered beside it.
+    // it follows the register-file read in the same cycle. It ends in a flop of its own. Whether
+    // it applies, and the check of a forwarded link, are registered in the scheduler beside the
+    // queue's group.
     reg  [31:0] read_group;
     reg  [31:0] read_member;
     reg  [31:0] member_landed;
@@ -152,7 +155,9 @@ module dci_walker (
     end
 
     wire read_landed = (|(read_member & member_landed)) || (|read_written);
-    wire forward_landed = landed[next_forward] || (|forward_written);
+
+    assign landed_check = w3_valid && has_next && !next_forwarded;
+    assign landed_forward = w3_valid && has_next && next_forwarded && (landed[next_forward] || (|forward_written));
 
     // W4: descriptor, head-landed and awaited updates
     // The landed check is registered in parts before it reaches the 512 queue rows and the
@@ -163,21 +168,15 @@ module dci_walker (
     reg  [1:0]   w4_bank;
     reg          w4_has_next;
     reg  [9:0]   w4_next;
-    reg          w4_read_check;
     reg          w4_read_landed;
-    reg          w4_forward_landed;
 
     always @(posedge clk) begin
         if (reset) begin
             w4_valid <= 1'b0;
             w4_has_next <= 1'b0;
-            w4_read_check <= 1'b0;
-            w4_forward_landed <= 1'b0;
         end else begin
             w4_valid <= w3_valid;
             w4_has_next <= w3_valid && has_next;
-            w4_read_check <= w3_valid && has_next && !next_forwarded;
-            w4_forward_landed <= w3_valid && has_next && next_forwarded && forward_landed;
         end
         w4_queue <= w3_queue;
         w4_bank <= w3_slot[1:0];
@@ -185,8 +184,7 @@ module dci_walker (
         w4_read_landed <= read_landed;
     end
 
-    // three flops and one gate, because the forward into the ready vector sits on the arbitration
-    assign head_landed = (w4_read_check && w4_read_landed) || w4_forward_landed;
+    assign landed_read = w4_read_landed;
 
     // The new head is marked awaited whether or not it has landed, to keep the landed lookup
     // off the awaited bits. A landed slot is not written again before it is freed, and the
