@@ -294,7 +294,8 @@ module dci_list (
     reg  [31:0]  relink_group;
     reg  [31:0]  relink_member;
     reg  [31:0]  relink_lines;
-    wire [511:0] relink_row;
+    wire [511:0] relink_set_row;
+    wire [511:0] relink_clear_row;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -339,10 +340,18 @@ module dci_list (
         .onehot (linked_row)
     );
 
-    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_relink_decode (
-        .enable (relink_valid),
+    // The looked-up value enters the two decodes as an enable, so it meets 64 group lines rather
+    // than the data input of 512 rows.
+    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_relink_set_decode (
+        .enable (relink_valid && relink_value),
         .index  (relink_queue),
-        .onehot (relink_row)
+        .onehot (relink_set_row)
+    );
+
+    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_relink_clear_decode (
+        .enable (relink_valid && !relink_value),
+        .index  (relink_queue),
+        .onehot (relink_clear_row)
     );
 
     genvar queue;
@@ -374,8 +383,10 @@ module dci_list (
                     head_linked[queue] <= 1'b0;
                 end else if (linked_row[queue]) begin
                     head_linked[queue] <= linked_value;
-                end else if (relink_row[queue]) begin
-                    head_linked[queue] <= relink_value;
+                end else if (relink_set_row[queue]) begin
+                    head_linked[queue] <= 1'b1;
+                end else if (relink_clear_row[queue]) begin
+                    head_linked[queue] <= 1'b0;
                 end
             end
 
