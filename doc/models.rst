@@ -118,9 +118,9 @@ The model lets a slot land in any cycle after its A1, so it covers that delay un
 Three later changes of the walker are not in the model, which has not been run since them. The has-next bit of a
 queue's head is kept per queue (``head_linked``) and read in W1 with ``head_sel`` and ``head_new``, with forwards
 of an append's registered value and of an A1 to the same queue in W2's cycle, where the model samples the per-slot bit
-in W2. W3 registers its landed check, in three parts that W4 joins, and the
+in W2. W3 registers its landed check, in parts that W4 completes, and the
 next slot, and the head-landed bit, the awaited mark and ``head_linked`` are set from those registers one cycle later,
-with the scheduler forwarding the head-landed set into W0's ready vector and an A1 of that cycle winning on
+with the scheduler forwarding the head-landed set into W0 as the arbiter's late request and an A1 of that cycle winning on
 ``head_linked``. A bank write in W3's own cycle is caught by comparing the next registered write with the registered
 next slot instead of by the awaited mark. The bank read moved from W2 to W3, which the model does not describe. The
 model does not cover the per-queue bit, its forwards, the ready forward or that compare. The testbench runs

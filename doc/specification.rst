@@ -255,6 +255,16 @@ its head has landed (which implies that it is non-empty), it is due and it is
 not busy. The busy bit is set by the pick and cleared by the queue's W3, so a
 queue is picked at most once in four cycles.
 
+The queue whose head-landed bit W4 sets in the same cycle (see `Release
+walker`_) is not in the ready vector that the searches use, because that
+result comes late in the cycle. It is a late request of the arbiter instead,
+taken when the queue is due and not busy. The late request wins when no ready
+queue lies after the last grant and before it in round-robin order. That test
+is made from the registered last grant and queue number beside the searches,
+and the late result then only selects between the searches' grant and the late
+queue. The grant is the one that a single search over all ready queues would
+give.
+
 W0 registers the pick three times: as the binary queue number, as a one-hot
 group grant of 32 bits and as a one-hot member grant of 16 bits. The member
 grant is the OR over the groups of the one-hot grant, so both one-hot forms
@@ -301,14 +311,14 @@ W4
 W3 registers the next slot and its landed check for W4, so that the register
 file read of W3 reaches neither the 512 head-landed bits nor the 1,024 awaited
 bits, and the has-next lookup of W4 starts from a register. The check is
-registered in three parts. The walker registers the landed lookup of the link
-read with its match against the registered bank writes. The scheduler
-registers, for the group of 16 queues that holds ``q``, whether that lookup
-applies (a valid W3 with a next slot that was not forwarded) and the whole
-check of a forwarded link. In W4 the head-landed bit of ``q`` is set from
-these flops and the registered member decode of ``q`` through two gates. The
-ready vector of W0 sees the head-landed set of W4 in the same cycle, so the
-queue can be picked in the cycle after its W3. The bank is read from the
+registered in parts. The walker registers the landed lookup of the link read
+before its last OR, as 32 terms of one bit for each value of the lower five
+slot bits, and the match against the registered bank writes. The scheduler
+registers whether that lookup applies (a valid W3 with a next slot that was
+not forwarded), the whole check of a forwarded link and the decoded queue.
+W4 completes the check and sets the head-landed bit of ``q``. W0 sees that set
+in the same cycle as the arbiter's late request, so the queue can be picked in
+the cycle after its W3. The bank is read from the
 registered head in W3, so that the head table read of W2 reaches only the link
 tables and the bank port arbitration starts from flops.
 
@@ -762,16 +772,15 @@ one cycle of 1.25 ns at the SS corner.
   cycles later.
 * W3's landed check, from the link read through the landed lookup and the
   compare with the registered bank writes into one flop. It is the only
-  register file read that meets a 1,024-way lookup. The head-landed and
-  awaited bits are set one cycle later from registers.
+  register file read that meets a 1,024-way lookup. The check ends in the
+  32 registered terms of the lookup, and W4 completes it.
 * The retire selection and multiplexer over the pool into each bank. The
   bank write is registered in the walker before it reaches the landed,
   awaited and head-landed bits and the wake-up count, so the retire
   selection ends at the macro pins and the pool.
 * The 512-way ready arbitration of W0, with the wrap selection after both
-  searches. The head-landed forward of W4 enters the ready vector through
-  two gates on the lookup flop and the scheduler's registered parts of the
-  check.
+  searches. The head-landed forward of W4 is the arbiter's late request and
+  only selects the final grant, so it may arrive late in the cycle.
 * The W1 reads of the head flop array, ``head_sel`` and ``head_linked``, which
   start from the one-hot picks.
 

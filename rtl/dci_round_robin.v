@@ -6,6 +6,10 @@ module dci_round_robin #(
 ) (
     input  wire [GROUPS*GROUP_SIZE-1:0]   request,
     input  wire [GROUP_BITS+LOW_BITS-1:0] last,
+    input  wire                           insert_request,
+    input  wire [GROUP_BITS+LOW_BITS-1:0] insert_index,
+    input  wire [GROUPS-1:0]              insert_group,
+    input  wire [GROUP_SIZE-1:0]          insert_member,
     output wire                           grant_valid,
     output wire [GROUP_BITS+LOW_BITS-1:0] grant_index,
     output wire [GROUPS*GROUP_SIZE-1:0]   grant_onehot,
@@ -137,10 +141,42 @@ module dci_round_robin #(
     // decision off the 512 priority chains.
     wire use_upper = upper_group_up[GROUPS-1];
 
-    assign grant_valid = any_group_up[GROUPS-1];
-    assign grant_index = use_upper ? upper_index : any_index;
-    assign grant_onehot = use_upper ? upper_onehot : any_onehot;
-    assign grant_group = use_upper ? upper_group : any_group;
-    assign grant_member = use_upper ? upper_member : any_member;
+    wire                           search_valid = any_group_up[GROUPS-1];
+    wire [GROUP_BITS+LOW_BITS-1:0] search_index = use_upper ? upper_index : any_index;
+    wire [GROUPS*GROUP_SIZE-1:0]   search_onehot = use_upper ? upper_onehot : any_onehot;
+    wire [GROUPS-1:0]              search_group = use_upper ? upper_group : any_group;
+    wire [GROUP_SIZE-1:0]          search_member = use_upper ? upper_member : any_member;
+
+    // late request
+    // The inserted request comes late in the cycle, so the searches run without it. It wins
+    // when no request lies after the last grant and before it in round-robin order, which is
+    // found from the registered indices beside the searches and then only selects.
+    wire [GROUP_BITS-1:0] insert_high = insert_index[GROUP_BITS+LOW_BITS-1:LOW_BITS];
+    wire [LOW_BITS-1:0]   insert_low = insert_index[LOW_BITS-1:0];
+    wire                  insert_wraps = (insert_index <= last);
+
+    reg [GROUPS*GROUP_SIZE-1:0] after_last;
+    reg [GROUPS*GROUP_SIZE-1:0] before_insert;
+    reg [GROUPS*GROUP_SIZE-1:0] between;
+    reg [GROUPS*GROUP_SIZE-1:0] insert_onehot;
+
+    always @(*) begin
+        for (integer g = 0; g < GROUPS; g = g + 1) begin
+            for (integer b = 0; b < GROUP_SIZE; b = b + 1) begin
+                after_last[g*GROUP_SIZE+b] = (g > last_group) || ((g == last_group) && (b[LOW_BITS-1:0] > last_low));
+                before_insert[g*GROUP_SIZE+b] = (g < insert_high) || ((g == insert_high) && (b[LOW_BITS-1:0] < insert_low));
+                insert_onehot[g*GROUP_SIZE+b] = insert_group[g] && insert_member[b];
+            end
+        end
+        between = request & (insert_wraps ? (after_last | before_insert) : (after_last & before_insert));
+    end
+
+    wire insert_win = insert_request && !(|between);
+
+    assign grant_valid = search_valid || insert_request;
+    assign grant_index = insert_win ? insert_index : search_index;
+    assign grant_onehot = insert_win ? insert_onehot : search_onehot;
+    assign grant_group = insert_win ? insert_group : search_group;
+    assign grant_member = insert_win ? insert_member : search_member;
 
 endmodule

@@ -185,32 +185,37 @@ module dci_sched (
 
     // head-landed result of the previous cycle's W3
     // The release queue is decoded in W3 and registered with the parts of the landed check that
-    // are known early, so the lookup of the link read reaches its row, and the ready vector of the
-    // arbiter, through two gates.
-    reg  [31:0]  check_group;
+    // are known early. The lookup of the link read arrives late in W4, so it reaches the rows
+    // through two gates and enters the arbiter only as its late request.
+    reg          forward_check;
+    reg          forward_landed;
+    reg  [8:0]   forward_queue;
     reg  [31:0]  forward_group;
-    reg  [15:0]  landed_member;
+    reg  [15:0]  forward_member;
 
     always @(posedge clk) begin
+        if (reset) begin
+            forward_check <= 1'b0;
+            forward_landed <= 1'b0;
+        end else begin
+            forward_check <= landed_check;
+            forward_landed <= landed_forward;
+        end
+        forward_queue <= release_queue;
         for (integer line = 0; line < 32; line = line + 1) begin
-            if (reset) begin
-                check_group[line] <= 1'b0;
-                forward_group[line] <= 1'b0;
-            end else begin
-                check_group[line] <= landed_check && (release_queue[8:4] == line[4:0]);
-                forward_group[line] <= landed_forward && (release_queue[8:4] == line[4:0]);
-            end
+            forward_group[line] <= (release_queue[8:4] == line[4:0]);
         end
         for (integer line = 0; line < 16; line = line + 1) begin
-            landed_member[line] <= (release_queue[3:0] == line[3:0]);
+            forward_member[line] <= (release_queue[3:0] == line[3:0]);
         end
     end
 
-    wire [31:0] landed_line = ({32{landed_read}} & check_group) | forward_group;
+    wire        head_landed = (landed_read && forward_check) || forward_landed;
+    wire [31:0] landed_line = {32{head_landed}} & forward_group;
 
     generate
         for (queue = 0; queue < 512; queue = queue + 1) begin : head_landed_decode
-            assign head_landed_row[queue] = landed_line[queue / 16] && landed_member[queue % 16];
+            assign head_landed_row[queue] = landed_line[queue / 16] && forward_member[queue % 16];
         end
     endgenerate
 
@@ -303,17 +308,30 @@ module dci_sched (
 
     // W0: ready arbitration
     // The head-landed result of a W3 is set one cycle after W3 and forwarded here in that
-    // cycle, so a queue can still be picked every fourth cycle.
-    wire [511:0] ready = (landed | head_landed_row) & ~armed & ~busy;
+    // cycle as the arbiter's late request, so a queue can still be picked every fourth cycle.
+    wire [511:0] ready = landed & ~armed & ~busy;
+    wire [511:0] forward_row;
+
+    generate
+        for (queue = 0; queue < 512; queue = queue + 1) begin : forward_decode
+            assign forward_row[queue] = forward_group[queue / 16] && forward_member[queue % 16];
+        end
+    endgenerate
+
+    wire forward_free = |(forward_row & ~armed & ~busy);
 
     dci_round_robin u_arbiter (
-        .request      (ready),
-        .last         (last_grant),
-        .grant_valid  (grant_valid),
-        .grant_index  (grant_index),
-        .grant_onehot (grant_onehot),
-        .grant_group  (grant_group),
-        .grant_member (grant_member)
+        .request        (ready),
+        .last           (last_grant),
+        .insert_request (head_landed && forward_free),
+        .insert_index   (forward_queue),
+        .insert_group   (forward_group),
+        .insert_member  (forward_member),
+        .grant_valid    (grant_valid),
+        .grant_index    (grant_index),
+        .grant_onehot   (grant_onehot),
+        .grant_group    (grant_group),
+        .grant_member   (grant_member)
     );
 
     // The pick is also registered as one-hot group and member grants, so that W1 reads the

@@ -134,9 +134,9 @@ module dci_walker (
 
     // landed lookup of the link read
     // The lookup is an AND-OR tree on predecoded halves of the slot number, group first, because
-    // it follows the register-file read in the same cycle. It ends in a flop of its own. Whether
-    // it applies, and the check of a forwarded link, are registered in the scheduler beside the
-    // queue's group.
+    // it follows the register-file read in the same cycle. Its 32 member terms and the match with
+    // the registered writes are registered, and W4 ORs them. Whether the lookup applies, and the
+    // check of a forwarded link, are registered in the scheduler.
     reg  [31:0] read_group;
     reg  [31:0] read_member;
     reg  [31:0] member_landed;
@@ -154,7 +154,7 @@ module dci_walker (
         end
     end
 
-    wire read_landed = (|(read_member & member_landed)) || (|read_written);
+    wire [31:0] read_terms = read_member & member_landed;
 
     assign landed_check = w3_valid && has_next && !next_forwarded;
     assign landed_forward = w3_valid && has_next && next_forwarded && (landed[next_forward] || (|forward_written));
@@ -168,7 +168,8 @@ module dci_walker (
     reg  [1:0]   w4_bank;
     reg          w4_has_next;
     reg  [9:0]   w4_next;
-    reg          w4_read_landed;
+    reg  [31:0]  w4_read_terms;
+    reg          w4_read_written;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -181,10 +182,11 @@ module dci_walker (
         w4_queue <= w3_queue;
         w4_bank <= w3_slot[1:0];
         w4_next <= next_slot;
-        w4_read_landed <= read_landed;
+        w4_read_terms <= read_terms;
+        w4_read_written <= |read_written;
     end
 
-    assign landed_read = w4_read_landed;
+    assign landed_read = (|w4_read_terms) || w4_read_written;
 
     // The new head is marked awaited whether or not it has landed, to keep the landed lookup
     // off the awaited bits. A landed slot is not written again before it is freed, and the
