@@ -65,7 +65,7 @@ pointer. The head has-next bit ``head_linked`` copies the has-next bit of the
 queue's head slot, so the walker reads it by queue.
 The head pointer lives in the head table, or in the head flop array while
 ``head_sel`` is set. A queue is due while it is not armed, and busy while it is
-in W1 to W3.
+in W2 or W3.
 
 Allocation
 ----------
@@ -252,8 +252,10 @@ side by side, and takes the second result only when no request lies above the
 last grant. The wrap decision therefore selects only the two finished indices
 and one-hot grants and stays off the 512 priority chains. A queue is ready when
 its head has landed (which implies that it is non-empty), it is due and it is
-not busy. The busy bit is set by the pick and cleared by the queue's W3, so a
-queue is picked at most once in four cycles.
+not busy. The busy bit is set in W1 from the registered pick and cleared by
+the queue's W3. In the cycle of W1 the queue is the last grant, which the
+search above the last grant can't reach, and the search of all requests leaves
+it out. A queue is therefore picked at most once in four cycles.
 
 The queue whose head-landed bit W4 sets in the same cycle (see `Release
 walker`_) is not in the ready vector that the searches use, because that

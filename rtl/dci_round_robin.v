@@ -6,13 +6,13 @@ module dci_round_robin #(
 ) (
     input  wire [GROUPS*GROUP_SIZE-1:0]   request,
     input  wire [GROUP_BITS+LOW_BITS-1:0] last,
+    input  wire                           last_pending,
     input  wire                           insert_request,
     input  wire [GROUP_BITS+LOW_BITS-1:0] insert_index,
     input  wire [GROUPS-1:0]              insert_group,
     input  wire [GROUP_SIZE-1:0]          insert_member,
     output wire                           grant_valid,
     output wire [GROUP_BITS+LOW_BITS-1:0] grant_index,
-    output wire [GROUPS*GROUP_SIZE-1:0]   grant_onehot,
     output wire [GROUPS-1:0]              grant_group,
     output wire [GROUP_SIZE-1:0]          grant_member
 );
@@ -36,6 +36,7 @@ module dci_round_robin #(
         for (group = 0; group < GROUPS; group = group + 1) begin : group_search
             wire [GROUP_SIZE-1:0] member = request[group*GROUP_SIZE +: GROUP_SIZE];
             reg  [GROUP_SIZE-1:0] member_upper;
+            reg  [GROUP_SIZE-1:0] member_any;
             reg  [GROUP_SIZE-1:0] upper_up;
             reg  [GROUP_SIZE-1:0] any_up;
             reg  [GROUP_SIZE-1:0] lowest_upper;
@@ -48,9 +49,11 @@ module dci_round_robin #(
                 for (integer b = 0; b < GROUP_SIZE; b = b + 1) begin
                     member_upper[b] = member[b] && ((group > last_group)
                         || ((group == last_group) && (b[LOW_BITS-1:0] > last_low)));
+                    member_any[b] = member[b] && !(last_pending && (group == last_group)
+                        && (b[LOW_BITS-1:0] == last_low));
                 end
                 upper_up = member_upper;
-                any_up = member;
+                any_up = member_any;
                 for (integer d = 1; d < GROUP_SIZE; d = d * 2) begin
                     for (integer b = GROUP_SIZE - 1; b >= d; b = b - 1) begin
                         upper_up[b] = upper_up[b] || upper_up[b-d];
@@ -58,7 +61,7 @@ module dci_round_robin #(
                     end
                 end
                 lowest_upper = member_upper & ~{upper_up[GROUP_SIZE-2:0], 1'b0};
-                lowest_any = member & ~{any_up[GROUP_SIZE-2:0], 1'b0};
+                lowest_any = member_any & ~{any_up[GROUP_SIZE-2:0], 1'b0};
                 for (integer k = 0; k < LOW_BITS; k = k + 1) begin
                     for (integer b = 0; b < GROUP_SIZE; b = b + 1) begin
                         code_mask[b] = b[k];
@@ -143,7 +146,6 @@ module dci_round_robin #(
 
     wire                           search_valid = any_group_up[GROUPS-1];
     wire [GROUP_BITS+LOW_BITS-1:0] search_index = use_upper ? upper_index : any_index;
-    wire [GROUPS*GROUP_SIZE-1:0]   search_onehot = use_upper ? upper_onehot : any_onehot;
     wire [GROUPS-1:0]              search_group = use_upper ? upper_group : any_group;
     wire [GROUP_SIZE-1:0]          search_member = use_upper ? upper_member : any_member;
 
@@ -158,14 +160,12 @@ module dci_round_robin #(
     reg [GROUPS*GROUP_SIZE-1:0] after_last;
     reg [GROUPS*GROUP_SIZE-1:0] before_insert;
     reg [GROUPS*GROUP_SIZE-1:0] between;
-    reg [GROUPS*GROUP_SIZE-1:0] insert_onehot;
 
     always @(*) begin
         for (integer g = 0; g < GROUPS; g = g + 1) begin
             for (integer b = 0; b < GROUP_SIZE; b = b + 1) begin
                 after_last[g*GROUP_SIZE+b] = (g > last_group) || ((g == last_group) && (b[LOW_BITS-1:0] > last_low));
                 before_insert[g*GROUP_SIZE+b] = (g < insert_high) || ((g == insert_high) && (b[LOW_BITS-1:0] < insert_low));
-                insert_onehot[g*GROUP_SIZE+b] = insert_group[g] && insert_member[b];
             end
         end
         between = request & (insert_wraps ? (after_last | before_insert) : (after_last & before_insert));
@@ -175,7 +175,6 @@ module dci_round_robin #(
 
     assign grant_valid = search_valid || insert_request;
     assign grant_index = insert_win ? insert_index : search_index;
-    assign grant_onehot = insert_win ? insert_onehot : search_onehot;
     assign grant_group = insert_win ? insert_group : search_group;
     assign grant_member = insert_win ? insert_member : search_member;
 

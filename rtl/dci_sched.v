@@ -40,7 +40,6 @@ module dci_sched (
     wire [2559:0] due_slot;
     wire          grant_valid;
     wire [8:0]    grant_index;
-    wire [511:0]  grant_onehot;
     wire [31:0]   grant_group;
     wire [15:0]   grant_member;
     reg  [8:0]    last_grant;
@@ -169,6 +168,7 @@ module dci_sched (
     wire [511:0] new_head_row;
     wire [511:0] head_landed_row;
     wire [511:0] level_row;
+    wire [511:0] pick_row;
     wire [511:0] wake_row [0:3];
 
     dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_release_decode (
@@ -218,6 +218,15 @@ module dci_sched (
             assign head_landed_row[queue] = landed_line[queue / 16] && forward_member[queue % 16];
         end
     endgenerate
+
+    // The busy bit is set from the registered pick in W1, so the grant needs no 512-bit one-hot
+    // form. In W1's cycle the arbiter keeps the queue out of its wrap search instead, as the
+    // last grant, which no other search can reach.
+    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_pick_decode (
+        .enable (pick_valid),
+        .index  (pick_queue),
+        .onehot (pick_row)
+    );
 
     dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_level_decode (
         .enable (occ_taken),
@@ -272,7 +281,7 @@ module dci_sched (
             always @(posedge clk) begin
                 if (reset) begin
                     busy[queue] <= 1'b0;
-                end else if (grant_onehot[queue] && pick_enable) begin
+                end else if (pick_row[queue]) begin
                     busy[queue] <= 1'b1;
                 end else if (release_hit) begin
                     busy[queue] <= 1'b0;
@@ -323,13 +332,13 @@ module dci_sched (
     dci_round_robin u_arbiter (
         .request        (ready),
         .last           (last_grant),
+        .last_pending   (pick_valid),
         .insert_request (head_landed && forward_free),
         .insert_index   (forward_queue),
         .insert_group   (forward_group),
         .insert_member  (forward_member),
         .grant_valid    (grant_valid),
         .grant_index    (grant_index),
-        .grant_onehot   (grant_onehot),
         .grant_group    (grant_group),
         .grant_member   (grant_member)
     );
