@@ -259,8 +259,10 @@ it out. A queue is therefore picked at most once in four cycles.
 
 The queue whose head-landed bit W4 sets in the same cycle (see `Release
 walker`_) is not in the ready vector that the searches use, because that
-result comes late in the cycle. It is a late request of the arbiter instead,
-taken when the queue is due and not busy. The late request wins when no ready
+result comes late in the cycle. It is a late request of the arbiter instead.
+The queue was due at its pick, only its own W3 can have armed it since, and
+that W3 cleared its busy bit, so the request stands unless that W3 armed it.
+The late request wins when no ready
 queue lies after the last grant and before it in round-robin order. That test
 is made from the registered last grant and queue number beside the searches,
 and the late result then only selects between the searches' grant and the late

@@ -189,6 +189,7 @@ module dci_sched (
     // through two gates and enters the arbiter only as its late request.
     reg          forward_check;
     reg          forward_landed;
+    reg          forward_paced;
     reg  [8:0]   forward_queue;
     reg  [31:0]  forward_group;
     reg  [15:0]  forward_member;
@@ -197,9 +198,11 @@ module dci_sched (
         if (reset) begin
             forward_check <= 1'b0;
             forward_landed <= 1'b0;
+            forward_paced <= 1'b0;
         end else begin
             forward_check <= landed_check;
             forward_landed <= landed_forward;
+            forward_paced <= release_paced;
         end
         forward_queue <= release_queue;
         for (integer line = 0; line < 32; line = line + 1) begin
@@ -319,21 +322,14 @@ module dci_sched (
     // The head-landed result of a W3 is set one cycle after W3 and forwarded here in that
     // cycle as the arbiter's late request, so a queue can still be picked every fourth cycle.
     wire [511:0] ready = landed & ~armed & ~busy;
-    wire [511:0] forward_row;
 
-    generate
-        for (queue = 0; queue < 512; queue = queue + 1) begin : forward_decode
-            assign forward_row[queue] = forward_group[queue / 16] && forward_member[queue % 16];
-        end
-    endgenerate
-
-    wire forward_free = |(forward_row & ~armed & ~busy);
-
+    // The W4 queue was due at its pick, only its own W3 can have armed it since, and that W3
+    // cleared its busy bit, so it may be picked unless the W3 armed it.
     dci_round_robin u_arbiter (
         .request        (ready),
         .last           (last_grant),
         .last_pending   (pick_valid),
-        .insert_request (head_landed && forward_free),
+        .insert_request (head_landed && !forward_paced),
         .insert_index   (forward_queue),
         .insert_group   (forward_group),
         .insert_member  (forward_member),
