@@ -65,7 +65,7 @@ pointer. The head has-next bit ``head_linked`` copies the has-next bit of the
 queue's head slot, so the walker reads it by queue.
 The head pointer lives in the head table, or in the head flop array while
 ``head_sel`` is set. A queue is due while it is not armed, and busy while it is
-in W1 to W3.
+in W2 or W3.
 
 Allocation
 ----------
@@ -258,8 +258,27 @@ side by side, and takes the second result only when no request lies above the
 last grant. The wrap decision therefore selects only the two finished indices
 and one-hot grants and stays off the 512 priority chains. A queue is ready when
 its head has landed (which implies that it is non-empty), it is due and it is
-not busy. The busy bit is set by the pick and cleared by the queue's W3, so a
-queue is picked at most once in four cycles.
+not busy. The busy bit is set in W1 from the registered pick and cleared by
+the queue's W3. In the cycle of W1 the queue is the last grant, which the
+search above the last grant can't reach, and the search of all requests leaves
+it out. A queue is therefore picked at most once in four cycles.
+
+The queue whose head-landed bit W4 sets in the same cycle (see `Release
+walker`_) is not in the ready vector that the searches use, because that
+result comes late in the cycle. It is a late request of the arbiter instead.
+The queue was due at its pick, only its own W3 can have armed it since, and
+that W3 cleared its busy bit, so the request stands unless that W3 armed it.
+The late request wins when no ready
+queue lies after the last grant and before it in round-robin order. That test
+is made from the registered last grant and queue number beside the searches,
+and the late result then only selects between the searches' grant and the late
+queue. The grant is the one that a single search over all ready queues would
+give.
+
+W0 registers the pick three times: as the binary queue number, as a one-hot
+group grant of 32 bits and as a one-hot member grant of 16 bits. The member
+grant is the OR over the groups of the one-hot grant, so both one-hot forms
+are as deep as the binary one.
 
 Release walker
 --------------
@@ -273,7 +292,9 @@ W0
 
 W1
    reads ``head[q]`` from the head table and ``head_new[q]``, ``head_sel[q]``
-   and ``head_linked[q]`` from the flops.
+   and ``head_linked[q]`` from the flops. The flop arrays are read through
+   AND-OR trees on the one-hot picks, first by group and then by member, so
+   no decode of the binary queue number lies on these reads.
 
 W2
    selects the head ``h`` and reads ``link[h]``. The register file returns
@@ -297,11 +318,17 @@ W4
    slot. The value of an A1 that appended to ``q`` in W3's or W4's cycle
    wins, because that append links the new head itself.
 
-W3 registers the next slot and the result of its landed check for W4, so that
-the register file read of W3 reaches neither the 512 head-landed bits nor the
-1,024 awaited bits, and the has-next lookup of W4 starts from a register. The
-ready vector of W0 sees the head-landed set of W4 in the same cycle, so the
-queue can be picked in the cycle after its W3. The bank is read from the
+W3 registers the next slot and its landed check for W4, so that the register
+file read of W3 reaches neither the 512 head-landed bits nor the 1,024 awaited
+bits, and the has-next lookup of W4 starts from a register. The check is
+registered in parts. The walker registers the landed lookup of the link read
+before its last OR, as 32 terms of one bit for each value of the lower five
+slot bits, and the match against the registered bank writes. The scheduler
+registers whether that lookup applies (a valid W3 with a next slot that was
+not forwarded), the whole check of a forwarded link and the decoded queue.
+W4 completes the check and sets the head-landed bit of ``q``. W0 sees that set
+in the same cycle as the arbiter's late request, so the queue can be picked in
+the cycle after its W3. The bank is read from the
 registered head in W3, so that the head table read of W2 reaches only the link
 tables and the bank port arbitration starts from flops.
 
@@ -582,7 +609,7 @@ Output skid
 
 Head flop array
    512 entries of 10 bits plus 512 select bits, 5,632 flops. W1 reads one
-   entry through a 512-to-1 multiplexer of 10 bits. One entry per cycle is
+   entry through AND-OR trees on the one-hot group and member picks. One entry per cycle is
    written, one cycle after its A1, through a per-queue clock gate.
 
 Release latency
@@ -755,16 +782,18 @@ one cycle of 1.25 ns at the SS corner.
   cycles later.
 * W3's landed check, from the link read through the landed lookup and the
   compare with the registered bank writes into one flop. It is the only
-  register file read that meets a 1,024-way lookup. The head-landed and
-  awaited bits are set from that flop one cycle later.
+  register file read that meets a 1,024-way lookup. The check ends in the
+  32 registered terms of the lookup, and W4 completes it.
 * The retire selection of each bank, from the pool's next state into the
   registered pick, and from the registered pick through the data multiplexer
   to the macro pins, which take 10% derate and the macro setup time. The bank
   write is registered in the walker before it reaches the landed, awaited and
   head-landed bits and the wake-up count.
 * The 512-way ready arbitration of W0, with the wrap selection after both
-  searches. The head-landed forward of W4 enters the ready vector from that
-  flop and a registered decode of the queue.
+  searches. The head-landed forward of W4 is the arbiter's late request and
+  only selects the final grant, so it may arrive late in the cycle.
+* The W1 reads of the head flop array, ``head_sel`` and ``head_linked``, which
+  start from the one-hot picks.
 
 The port budgets are listed in the `interface <interface.rst>`__ chapter.
 Every timed port has its register at the boundary, so the path inside the

@@ -7,10 +7,14 @@ module dci_sched (
     input  wire         pick_enable,
     output reg          pick_valid,
     output reg  [8:0]   pick_queue,
+    output reg  [31:0]  pick_group,
+    output reg  [15:0]  pick_member,
 
     input  wire         release_valid,
     input  wire [8:0]   release_queue,
-    input  wire         head_landed,
+    input  wire         landed_check,
+    input  wire         landed_forward,
+    input  wire         landed_read,
     input  wire         new_head_valid,
     input  wire [8:0]   new_head_queue,
     input  wire [3:0]   wake_valid,
@@ -36,7 +40,8 @@ module dci_sched (
     wire [2559:0] due_slot;
     wire          grant_valid;
     wire [8:0]    grant_index;
-    wire [511:0]  grant_onehot;
+    wire [31:0]   grant_group;
+    wire [15:0]   grant_member;
     reg  [8:0]    last_grant;
 
     // occupancy port
@@ -163,6 +168,7 @@ module dci_sched (
     wire [511:0] new_head_row;
     wire [511:0] head_landed_row;
     wire [511:0] level_row;
+    wire [511:0] pick_row;
     wire [511:0] wake_row [0:3];
 
     dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_release_decode (
@@ -178,27 +184,52 @@ module dci_sched (
     );
 
     // head-landed result of the previous cycle's W3
-    // The release queue is decoded in W3 and registered, so the result reaches its row, and the
-    // ready vector of the arbiter, through two gates.
-    reg  [31:0]  landed_group;
-    reg  [15:0]  landed_member;
+    // The release queue is decoded in W3 and registered with the parts of the landed check that
+    // are known early. The lookup of the link read arrives late in W4, so it reaches the rows
+    // through two gates and enters the arbiter only as its late request.
+    reg          forward_check;
+    reg          forward_landed;
+    reg          forward_paced;
+    reg  [8:0]   forward_queue;
+    reg  [31:0]  forward_group;
+    reg  [15:0]  forward_member;
 
     always @(posedge clk) begin
+        if (reset) begin
+            forward_check <= 1'b0;
+            forward_landed <= 1'b0;
+            forward_paced <= 1'b0;
+        end else begin
+            forward_check <= landed_check;
+            forward_landed <= landed_forward;
+            forward_paced <= release_paced;
+        end
+        forward_queue <= release_queue;
         for (integer line = 0; line < 32; line = line + 1) begin
-            landed_group[line] <= (release_queue[8:4] == line[4:0]);
+            forward_group[line] <= (release_queue[8:4] == line[4:0]);
         end
         for (integer line = 0; line < 16; line = line + 1) begin
-            landed_member[line] <= (release_queue[3:0] == line[3:0]);
+            forward_member[line] <= (release_queue[3:0] == line[3:0]);
         end
     end
 
-    wire [31:0] landed_line = {32{head_landed}} & landed_group;
+    wire        head_landed = (landed_read && forward_check) || forward_landed;
+    wire [31:0] landed_line = {32{head_landed}} & forward_group;
 
     generate
         for (queue = 0; queue < 512; queue = queue + 1) begin : head_landed_decode
-            assign head_landed_row[queue] = landed_line[queue / 16] && landed_member[queue % 16];
+            assign head_landed_row[queue] = landed_line[queue / 16] && forward_member[queue % 16];
         end
     endgenerate
+
+    // The busy bit is set from the registered pick in W1, so the grant needs no 512-bit one-hot
+    // form. In W1's cycle the arbiter keeps the queue out of its wrap search instead, as the
+    // last grant, which no other search can reach.
+    dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_pick_decode (
+        .enable (pick_valid),
+        .index  (pick_queue),
+        .onehot (pick_row)
+    );
 
     dci_decode #(.HIGH_BITS(5), .LOW_BITS(4)) u_level_decode (
         .enable (occ_taken),
@@ -253,7 +284,7 @@ module dci_sched (
             always @(posedge clk) begin
                 if (reset) begin
                     busy[queue] <= 1'b0;
-                end else if (grant_onehot[queue] && pick_enable) begin
+                end else if (pick_row[queue]) begin
                     busy[queue] <= 1'b1;
                 end else if (release_hit) begin
                     busy[queue] <= 1'b0;
@@ -289,17 +320,27 @@ module dci_sched (
 
     // W0: ready arbitration
     // The head-landed result of a W3 is set one cycle after W3 and forwarded here in that
-    // cycle, so a queue can still be picked every fourth cycle.
-    wire [511:0] ready = (landed | head_landed_row) & ~armed & ~busy;
+    // cycle as the arbiter's late request, so a queue can still be picked every fourth cycle.
+    wire [511:0] ready = landed & ~armed & ~busy;
 
+    // The W4 queue was due at its pick, only its own W3 can have armed it since, and that W3
+    // cleared its busy bit, so it may be picked unless the W3 armed it.
     dci_round_robin u_arbiter (
-        .request      (ready),
-        .last         (last_grant),
-        .grant_valid  (grant_valid),
-        .grant_index  (grant_index),
-        .grant_onehot (grant_onehot)
+        .request        (ready),
+        .last           (last_grant),
+        .last_pending   (pick_valid),
+        .insert_request (head_landed && !forward_paced),
+        .insert_index   (forward_queue),
+        .insert_group   (forward_group),
+        .insert_member  (forward_member),
+        .grant_valid    (grant_valid),
+        .grant_index    (grant_index),
+        .grant_group    (grant_group),
+        .grant_member   (grant_member)
     );
 
+    // The pick is also registered as one-hot group and member grants, so that W1 reads the
+    // list's flop arrays through AND-OR trees and no binary decode of the queue lies on them.
     always @(posedge clk) begin
         if (reset) begin
             pick_valid <= 1'b0;
@@ -311,6 +352,8 @@ module dci_sched (
             end
         end
         pick_queue <= grant_index;
+        pick_group <= grant_group;
+        pick_member <= grant_member;
     end
 
 endmodule
