@@ -2000,6 +2000,10 @@ module dci_tb;
       request_fetch(queue, 4);
     end
     wait_all_tagged(400);
+    parity_watch = 1;
+    held_back_end();
+    held_back_end();
+    parity_watch = 0;
     finish_traffic();
 
     // patterns of free slots in one half, the other half full
@@ -2018,6 +2022,33 @@ module dci_tb;
     $display("NOTE %0d allocations checked", model.allocations_checked);
     dma.auto_permit = 1;
     finish_traffic();
+  endtask
+
+  // held-back pair that ends its request, then a request of another group
+  // With one half empty, the second pair of an empty queue flags a link conflict in A0, so the
+  // pair taken next is held back after its request has left. The queue of the same member in the
+  // next request's group holds descriptors, so a lookup in that group would link the held-back
+  // pair into its ring.
+  task automatic held_back_end();
+    int first_queue;
+    int ending_queue;
+    int other_queue;
+
+    first_queue = idle_queue();
+    ending_queue = idle_queue();
+    other_queue = -1;
+    for (int g = 1; g < 32 && other_queue < 0; g++)
+      if (model.rings[(ending_queue + 16 * g) % QUEUES].size() > 0)
+        other_queue = (ending_queue + 16 * g) % QUEUES;
+    if (other_queue < 0) begin
+      error("bench: no queue with descriptors shares a member with the ending queue");
+      return;
+    end
+
+    request_fetch(first_queue, 4);
+    request_fetch(ending_queue, 2);
+    request_fetch(other_queue, 2);
+    wait_all_tagged(400);
   endtask
 
   // pattern 0 frees every slot of a group, 1 all but position 1, 2 as 1 but group 0 whole,
