@@ -211,6 +211,7 @@ module dci_tb;
   longint tag_transfers = 0;
   longint first_tag_cycle = -1;
   longint last_tag_cycle = -1;
+  longint queue_tag_cycle[QUEUES];
   bit log_releases = 0;
   release_t release_log[QUEUES][$];
 
@@ -426,6 +427,7 @@ module dci_tb;
       if (first_tag_cycle < 0)
         first_tag_cycle = cycle;
       last_tag_cycle = cycle;
+      queue_tag_cycle[tag_queue] = cycle;
       if (parity_watch && (!tag_id0[0] || (tag_pair && !tag_id1[0])))
         error($sformatf("slot %0d or %0d tagged while only odd slots were free", tag_id0, tag_id1));
     end
@@ -2049,6 +2051,9 @@ module dci_tb;
     request_fetch(ending_queue, 2);
     request_fetch(other_queue, 2);
     wait_all_tagged(400);
+    if (queue_tag_cycle[ending_queue] - queue_tag_cycle[first_queue] != 2)
+      error($sformatf("pair of queue %0d tagged %0d cycles after the last pair of queue %0d, expected 2 (held back)",
+                      ending_queue, queue_tag_cycle[ending_queue] - queue_tag_cycle[first_queue], first_queue));
   endtask
 
   // pattern 0 frees every slot of a group, 1 all but position 1, 2 as 1 but group 0 whole,
