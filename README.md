@@ -81,11 +81,12 @@ first estimate left out, make most of the difference (`doc/design_review.rst`, R
   entry a lane takes, so the two bank-1 writes it can swap give no wrong result at the ports.
   The enable of bank 3's retire pointer inverted (`dci_retpath.v`) moves the pointer in cycles
   without a write instead of after each write. Made by hand, it changes release cycles in 10 of the
-  12 bench runs, while queue order, data and the measured rates stay right. A cycle model of one
-  bank's pick shows that an entry can then wait longer than one round when the walker reads bank 3
-  in some cycles while several entries wait, which the specification rules out. The ports show
-  neither pool entries nor bank writes, so a check of that bound needs a cycle model of the pool and
-  of the walker's bank reads, which the bench does not have yet.
+  12 bench runs, while queue order, data and the measured rates stay right. In a simulation of the
+  return path alone, with random beats into bank 3 and the bank read by the walker in 25 to 50% of
+  cycles, an entry then waited up to 74 bank-3 writes, against at most one round (14) without the
+  change, so the mutant breaks the specification's one-round bound. The ports show neither pool
+  entries nor bank writes, so a bench check of that bound needs a cycle model of the pool and of the
+  walker's bank reads, which the bench does not have yet.
 - The arbiter sweep of the `order` run relies on the six-entry output skid: a change of the skid depth
   needs its filler count changed with it.
 - The Murphi pipeline model has not been run again since the per-queue has-next bit and the fifth walker
