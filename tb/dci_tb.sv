@@ -1268,6 +1268,71 @@ module dci_tb;
       error($sformatf("only %0d releases from other banks during the burst", burst_releases));
     free_queues();
     finish_traffic();
+    bank_rotation();
+  endtask
+
+  // heads of one bank returned two a beat while the walker reads that bank
+  // Every write of the bank readies one queue and W0 picks one a cycle, so the queues leave in the
+  // order of their writes. The rotation then lets at most one round of the pool, less the entry
+  // itself, overtake a descriptor.
+  task automatic bank_rotation();
+    int singles[$];
+    int heads[$];
+    int passed;
+    int worst;
+    int waited;
+
+    dma.auto_permit = 0;
+    dma.delay_min = 0;
+    dma.delay_max = 0;
+    dma.pair_percent = 100;
+    dma.beat_percent = 100;
+    ready_percent = 100;
+    for (int i = 0; i < 384; i++) begin
+      singles.push_back(idle_queue());
+      request_fetch(singles[i], 1);
+    end
+    wait_all_tagged(3000);
+
+    for (int bank = 0; bank < 4; bank++) begin
+      heads.delete();
+      foreach (singles[i])
+        if (model.head_slot(singles[i]) % 4 == bank) begin
+          heads.push_back(singles[i]);
+          release_log[singles[i]].delete();
+        end
+      log_releases = 1;
+      foreach (heads[i])
+        void'(dma.permit_slot(model.head_slot(heads[i])));
+      waited = 0;
+      foreach (heads[i])
+        while (model.rings[heads[i]].size() > 0 && waited < 4000) begin
+          cycles(1);
+          waited++;
+        end
+      log_releases = 0;
+      if (waited >= 4000) begin
+        error($sformatf("bank %0d heads not released", bank));
+        break;
+      end
+
+      worst = 0;
+      foreach (heads[i]) begin
+        passed = 0;
+        foreach (heads[j])
+          if (release_log[heads[j]][0].returned > release_log[heads[i]][0].returned
+              && release_log[heads[j]][0].released < release_log[heads[i]][0].released)
+            passed++;
+        if (passed > worst)
+          worst = passed;
+      end
+      $display("NOTE %0d heads in bank %0d, at most %0d overtaken by later returns", heads.size(), bank, worst);
+      if (worst > 4 * wrq_depth + 5)
+        error($sformatf("a head in bank %0d was overtaken by %0d later returns, one round of the pool allows %0d",
+                        bank, worst, 4 * wrq_depth + 5));
+    end
+    free_queues();
+    finish_traffic();
   endtask
 
   // single-lane beats, many more than the pool holds
