@@ -70,8 +70,8 @@ first estimate left out, make most of the difference (`doc/design_review.rst`, R
   in W2, when its value reaches no enabled read and no valid W3 register, so no port sees it. One branch
   is not covered (`dci_apb.v`, the access phase ending without `psel` and `penable`), because an APB3
   master holds them until `apb_pready`.
-- The allocator and return-path RTL of commit 6199066 leaves three more survivors, with 27 of 30 and
-  18 of 20 caught and the coverage above (`--only design,bench,mutants,coverage` on commit b2afc32).
+- The allocator and return-path RTL of commit 6199066 leaves two more survivors, with 27 of 30 and
+  19 of 20 caught and the coverage above (`--only design,bench,mutants,coverage` on commit a1f4be1).
   Bit 10 of the free count after a take stuck at 0 (`dci_alloc.v`) is equivalent, because the count
   never exceeds 1,024 and a slot freed in the same cycle was not free, so the new count is at most
   1,023. The proof does not finish in its time, so the mutant counts as a survivor.
@@ -79,14 +79,6 @@ first estimate left out, make most of the difference (`doc/design_review.rst`, R
   bank's first rotation after a reset at entry 13 instead of entry 0. The rotation and its one-round
   bound still hold, and the specification fixes neither the first entry of a rotation nor the pool
   entry a lane takes, so the two bank-1 writes it can swap give no wrong result at the ports.
-  The enable of bank 3's retire pointer inverted (`dci_retpath.v`) moves the pointer in cycles
-  without a write instead of after each write. Made by hand, it changes release cycles in 10 of the
-  12 bench runs, while queue order, data and the measured rates stay right. In a simulation of the
-  return path alone, with random beats into bank 3 and the bank read by the walker in 25 to 50% of
-  cycles, an entry then waited up to 74 bank-3 writes, against at most one round (14) without the
-  change, so the mutant breaks the specification's one-round bound. The ports show neither pool
-  entries nor bank writes, so a bench check of that bound needs a cycle model of the pool and of the
-  walker's bank reads, which the bench does not have yet.
 - The arbiter sweep of the `order` run relies on the six-entry output skid: a change of the skid depth
   needs its filler count changed with it.
 - The Murphi pipeline model has not been run again since the per-queue has-next bit and the fifth walker
