@@ -65,7 +65,7 @@ pointer. The head has-next bit ``head_linked`` copies the has-next bit of the
 queue's head slot, so the walker reads it by queue.
 The head pointer lives in the head table, or in the head flop array while
 ``head_sel`` is set. A queue is due while it is not armed, and busy while it is
-in W1 to W3.
+in W2 or W3.
 
 Allocation
 ----------
@@ -80,18 +80,22 @@ The free map is split into an even and an odd half. Each half has its own
 512-bit two-level find-first (32 groups of 16) that yields its two lowest free
 slots. Both levels find the free slots below each position by prefix doubling,
 so the search is logarithmic in depth. Whether the lowest free slot of all is
-even is decided per group from the two halves' group results, and the take
-enables of an append meet the map at group level. A pair takes the lowest even
-and the lowest odd slot, or both from one half when the other has none. A single
-takes the lowest free slot. The map is cleared in the cycle in which an append
-starts, and a slot freed by W3 can be taken in the next cycle.
+even is decided per group: the lowest free slot of one half's group is masked
+with the free slots below it in the other half's group, so no position is
+encoded or compared on the way to the take. The take enables of an append meet
+the map at group level. A pair takes the lowest even and the lowest odd slot,
+or both from one half when the other has none. A single takes the lowest free
+slot. The map is cleared in the cycle in which an append is taken, and a slot
+freed by W3 can be taken in the next cycle.
 
-The list's link check (below) arrives late in the cycle, so the map is cleared
-without waiting for it. When the check holds an append back, its slots are
-already out of the map, and the append keeps them in its registers and starts
-with them in the next cycle, in which the check can't hold because A0 is empty.
-A slot that W3 frees in the held-back cycle is then taken one cycle later than
-otherwise.
+The list's link check (below) arrives late in the cycle, so the take does not
+wait for it. The take clears the slots from the map and counts them in
+FREE_SLOTS, reserves a place in the tag FIFO, and removes the request from the
+request queue with its last append. The check only decides whether the append
+enters A0 in the next cycle. When it holds the append back, the append stays in
+its registers and enters A0 one cycle later, in which the check can't hold
+because A0 is empty. No append is taken in that cycle, so a slot that W3 frees
+in the held-back cycle is taken one cycle later than otherwise.
 
 The ring order of a pair is chosen in append stage A1 from the tail parity,
 not from the tail read. For a non-empty queue and a pair of both parities,
@@ -103,17 +107,17 @@ the parity of the tail, both link writes fall in one macro, and A1 writes the
 second link one cycle later.
 
 To keep that cycle clear, A0 flags a pair of one parity whose parity may equal
-the tail's, and the allocator starts no append in the cycle of the flag. A0
-takes the queue as non-empty when A1 appends to it in the same cycle or its
-non-empty bit is set, and takes the tail parity from that append's last slot
-or else from the tail parity flop. A0 does not see a W3 that empties the
-queue, so the free cycle is also spent when A1 then finds the queue empty.
-Every other append starts in the cycle after the previous one, also when all
-free slots have one parity.
+the tail's, and the append that the allocator takes in the cycle of the flag
+enters A0 one cycle later. A0 takes the queue as non-empty when A1 appends to
+it in the same cycle or its non-empty bit is set, and takes the tail parity
+from that append's last slot or else from the tail parity flop. A0 does not
+see a W3 that empties the queue, so the free cycle is also spent when A1 then
+finds the queue empty. Every other append starts in the cycle after the
+previous one, also when all free slots have one parity.
 
 Tags leave through a FIFO of four transfers. An append reserves its place in
-the FIFO when it starts, so ``tag_ready`` low never stalls an append that has
-started. The tag of an append enters the FIFO in A1, after its slots are
+the FIFO when it is taken, so ``tag_ready`` low never stalls an append that has
+been taken. The tag of an append enters the FIFO in A1, after its slots are
 linked, so the data of a slot can't return before the slot's awaited bit is
 set.
 
@@ -203,9 +207,11 @@ The pool is common to the four banks. From the cycle after an entry is
 written, its bank can retire it into its two macros, one entry per bank and
 cycle, except in a cycle in which the walker reads that bank. The walker always
 wins the bank port. Each bank picks among its pending entries in rotation, so
-no entry waits longer than one round. The retire selection and the 128-bit data
-multiplexer of each bank sit beside the pool, and one bus of 136 bits (data and
-macro address) runs from the pool to each bank.
+no entry waits longer than one round. The pick of each bank is formed one
+cycle ahead from the next state of the pool, for both outcomes of the current
+write, and registered. The registered pick and the 128-bit data multiplexer of
+each bank sit beside the pool, and one bus of 136 bits (data and macro address)
+runs from the pool to each bank.
 
 The walker registers the write of each bank (valid, macro address and queue),
 and only that copy updates the slot bits and wakes queues, one cycle after the
@@ -252,8 +258,27 @@ side by side, and takes the second result only when no request lies above the
 last grant. The wrap decision therefore selects only the two finished indices
 and one-hot grants and stays off the 512 priority chains. A queue is ready when
 its head has landed (which implies that it is non-empty), it is due and it is
-not busy. The busy bit is set by the pick and cleared by the queue's W3, so a
-queue is picked at most once in four cycles.
+not busy. The busy bit is set in W1 from the registered pick and cleared by
+the queue's W3. In the cycle of W1 the queue is the last grant, which the
+search above the last grant can't reach, and the search of all requests leaves
+it out. A queue is therefore picked at most once in four cycles.
+
+The queue whose head-landed bit W4 sets in the same cycle (see `Release
+walker`_) is not in the ready vector that the searches use, because that
+result comes late in the cycle. It is a late request of the arbiter instead.
+The queue was due at its pick, only its own W3 can have armed it since, and
+that W3 cleared its busy bit, so the request stands unless that W3 armed it.
+The late request wins when no ready
+queue lies after the last grant and before it in round-robin order. That test
+is made from the registered last grant and queue number beside the searches,
+and the late result then only selects between the searches' grant and the late
+queue. The grant is the one that a single search over all ready queues would
+give.
+
+W0 registers the pick three times: as the binary queue number, as a one-hot
+group grant of 32 bits and as a one-hot member grant of 16 bits. The member
+grant is the OR over the groups of the one-hot grant, so both one-hot forms
+are as deep as the binary one.
 
 Release walker
 --------------
@@ -267,7 +292,9 @@ W0
 
 W1
    reads ``head[q]`` from the head table and ``head_new[q]``, ``head_sel[q]``
-   and ``head_linked[q]`` from the flops.
+   and ``head_linked[q]`` from the flops. The flop arrays are read through
+   AND-OR trees on the one-hot picks, first by group and then by member, so
+   no decode of the binary queue number lies on these reads.
 
 W2
    selects the head ``h`` and reads ``link[h]``. The register file returns
@@ -291,11 +318,17 @@ W4
    slot. The value of an A1 that appended to ``q`` in W3's or W4's cycle
    wins, because that append links the new head itself.
 
-W3 registers the next slot and the result of its landed check for W4, so that
-the register file read of W3 reaches neither the 512 head-landed bits nor the
-1,024 awaited bits, and the has-next lookup of W4 starts from a register. The
-ready vector of W0 sees the head-landed set of W4 in the same cycle, so the
-queue can be picked in the cycle after its W3. The bank is read from the
+W3 registers the next slot and its landed check for W4, so that the register
+file read of W3 reaches neither the 512 head-landed bits nor the 1,024 awaited
+bits, and the has-next lookup of W4 starts from a register. The check is
+registered in parts. The walker registers the landed lookup of the link read
+before its last OR, as 32 terms of one bit for each value of the lower five
+slot bits, and the match against the registered bank writes. The scheduler
+registers whether that lookup applies (a valid W3 with a next slot that was
+not forwarded), the whole check of a forwarded link and the decoded queue.
+W4 completes the check and sets the head-landed bit of ``q``. W0 sees that set
+in the same cycle as the arbiter's late request, so the queue can be picked in
+the cycle after its W3. The bank is read from the
 registered head in W3, so that the head table read of W2 reaches only the link
 tables and the bank port arbitration starts from flops.
 
@@ -576,7 +609,7 @@ Output skid
 
 Head flop array
    512 entries of 10 bits plus 512 select bits, 5,632 flops. W1 reads one
-   entry through a 512-to-1 multiplexer of 10 bits. One entry per cycle is
+   entry through AND-OR trees on the one-hot group and member picks. One entry per cycle is
    written, one cycle after its A1, through a per-queue clock gate.
 
 Release latency
@@ -620,7 +653,7 @@ Variant                                 Testbench run
 
 Writing the models settled the following points, which the sections above
 already follow. A pair for an empty queue, and a pair of one parity, go in
-ascending slot order. The tag FIFO entry is reserved when the append starts and
+ascending slot order. The tag FIFO entry is reserved when the append is taken and
 written in A1, because the ring order is known only there. W3 takes both the
 has-next bit and the link value from a link write of the same cycle, including
 the second write of a two-cycle append. When W3 empties a queue and A1 appends
@@ -749,20 +782,25 @@ one cycle of 1.25 ns at the SS corner.
   cycles later.
 * W3's landed check, from the link read through the landed lookup and the
   compare with the registered bank writes into one flop. It is the only
-  register file read that meets a 1,024-way lookup. The head-landed and
-  awaited bits are set from that flop one cycle later.
-* The retire selection and multiplexer over the pool into each bank. The
-  bank write is registered in the walker before it reaches the landed,
-  awaited and head-landed bits and the wake-up count, so the retire
-  selection ends at the macro pins and the pool.
+  register file read that meets a 1,024-way lookup. The check ends in the
+  32 registered terms of the lookup, and W4 completes it.
+* The retire selection of each bank, from the pool's next state into the
+  registered pick, and from the registered pick through the data multiplexer
+  to the macro pins, which take 10% derate and the macro setup time. The bank
+  write is registered in the walker before it reaches the landed, awaited and
+  head-landed bits and the wake-up count.
 * The 512-way ready arbitration of W0, with the wrap selection after both
-  searches. The head-landed forward of W4 enters the ready vector from that
-  flop and a registered decode of the queue.
+  searches. The head-landed forward of W4 is the arbiter's late request and
+  only selects the final grant, so it may arrive late in the cycle.
+* The W1 reads of the head flop array, ``head_sel`` and ``head_linked``, which
+  start from the one-hot picks.
 
 The port budgets are listed in the `interface <interface.rst>`__ chapter.
 Every timed port has its register at the boundary, so the path inside the
-block between a pin and its register is short. The paths from ``tag_ready``
-and ``desc_ready`` add only the load enable of one output register.
+block between a pin and its register is short. The path from ``desc_ready``
+adds only the load enable of one output register. The path from ``tag_ready``
+adds the load enable of the tag port register and the select of the tag FIFO
+counts, which are formed ahead for both outcomes of the pop.
 
 The two clocks have no phase relation. The paths between them are the three
 synchronizer inputs and the two groups of holding registers, and every one

@@ -198,6 +198,8 @@ module dci #(
     wire [9:0]  new_head_slot;
     wire        pick_valid;
     wire [8:0]  pick_queue;
+    wire [31:0] pick_group;
+    wire [15:0] pick_member;
     wire        pick_enable;
     wire        head_read_valid;
     wire [8:0]  head_read_queue;
@@ -234,6 +236,8 @@ module dci #(
         .new_head_slot    (new_head_slot),
         .head_read_valid  (head_read_valid),
         .head_read_queue  (head_read_queue),
+        .head_read_group  (pick_group),
+        .head_read_member (pick_member),
         .head_slot        (head_slot),
         .next_slot        (next_slot),
         .next_read        (next_read),
@@ -292,7 +296,9 @@ module dci #(
     endgenerate
 
     // release
-    wire        head_landed;
+    wire        landed_check;
+    wire        landed_forward;
+    wire        landed_read;
     wire [3:0]  wake_valid;
     wire [35:0] wake_queue;
 
@@ -304,9 +310,13 @@ module dci #(
         .pick_enable    (pick_enable),
         .pick_valid     (pick_valid),
         .pick_queue     (pick_queue),
+        .pick_group     (pick_group),
+        .pick_member    (pick_member),
         .release_valid  (release_valid),
         .release_queue  (release_queue),
-        .head_landed    (head_landed),
+        .landed_check   (landed_check),
+        .landed_forward (landed_forward),
+        .landed_read    (landed_read),
         .new_head_valid (new_head_valid),
         .new_head_queue (new_head_queue),
         .wake_valid     (wake_valid),
@@ -347,7 +357,9 @@ module dci #(
         .bank_write         (bank_write),
         .bank_write_address (bank_write_address),
         .bank_write_queue   (bank_write_queue),
-        .head_landed        (head_landed),
+        .landed_check       (landed_check),
+        .landed_forward     (landed_forward),
+        .landed_read        (landed_read),
         .wake_valid         (wake_valid),
         .wake_queue         (wake_queue),
         .free_valid         (free_valid),

@@ -211,6 +211,7 @@ module dci_tb;
   longint tag_transfers = 0;
   longint first_tag_cycle = -1;
   longint last_tag_cycle = -1;
+  longint queue_tag_cycle[QUEUES];
   bit log_releases = 0;
   release_t release_log[QUEUES][$];
 
@@ -426,6 +427,7 @@ module dci_tb;
       if (first_tag_cycle < 0)
         first_tag_cycle = cycle;
       last_tag_cycle = cycle;
+      queue_tag_cycle[tag_queue] = cycle;
       if (parity_watch && (!tag_id0[0] || (tag_pair && !tag_id1[0])))
         error($sformatf("slot %0d or %0d tagged while only odd slots were free", tag_id0, tag_id1));
     end
@@ -1266,6 +1268,71 @@ module dci_tb;
       error($sformatf("only %0d releases from other banks during the burst", burst_releases));
     free_queues();
     finish_traffic();
+    bank_rotation();
+  endtask
+
+  // heads of one bank returned two a beat while the walker reads that bank
+  // Every write of the bank readies one queue and W0 picks one a cycle, so the queues leave in the
+  // order of their writes. The rotation then lets at most one round of the pool, less the entry
+  // itself, overtake a descriptor.
+  task automatic bank_rotation();
+    int singles[$];
+    int heads[$];
+    int passed;
+    int worst;
+    int waited;
+
+    dma.auto_permit = 0;
+    dma.delay_min = 0;
+    dma.delay_max = 0;
+    dma.pair_percent = 100;
+    dma.beat_percent = 100;
+    ready_percent = 100;
+    for (int i = 0; i < 384; i++) begin
+      singles.push_back(idle_queue());
+      request_fetch(singles[i], 1);
+    end
+    wait_all_tagged(3000);
+
+    for (int bank = 0; bank < 4; bank++) begin
+      heads.delete();
+      foreach (singles[i])
+        if (model.head_slot(singles[i]) % 4 == bank) begin
+          heads.push_back(singles[i]);
+          release_log[singles[i]].delete();
+        end
+      log_releases = 1;
+      foreach (heads[i])
+        void'(dma.permit_slot(model.head_slot(heads[i])));
+      waited = 0;
+      foreach (heads[i])
+        while (model.rings[heads[i]].size() > 0 && waited < 4000) begin
+          cycles(1);
+          waited++;
+        end
+      log_releases = 0;
+      if (waited >= 4000) begin
+        error($sformatf("bank %0d heads not released", bank));
+        break;
+      end
+
+      worst = 0;
+      foreach (heads[i]) begin
+        passed = 0;
+        foreach (heads[j])
+          if (release_log[heads[j]][0].returned > release_log[heads[i]][0].returned
+              && release_log[heads[j]][0].released < release_log[heads[i]][0].released)
+            passed++;
+        if (passed > worst)
+          worst = passed;
+      end
+      $display("NOTE %0d heads in bank %0d, at most %0d overtaken by later returns", heads.size(), bank, worst);
+      if (worst > 4 * wrq_depth + 5)
+        error($sformatf("a head in bank %0d was overtaken by %0d later returns, one round of the pool allows %0d",
+                        bank, worst, 4 * wrq_depth + 5));
+    end
+    free_queues();
+    finish_traffic();
   endtask
 
   // single-lane beats, many more than the pool holds
@@ -2000,6 +2067,10 @@ module dci_tb;
       request_fetch(queue, 4);
     end
     wait_all_tagged(400);
+    parity_watch = 1;
+    held_back_end();
+    held_back_end();
+    parity_watch = 0;
     finish_traffic();
 
     // patterns of free slots in one half, the other half full
@@ -2018,6 +2089,36 @@ module dci_tb;
     $display("NOTE %0d allocations checked", model.allocations_checked);
     dma.auto_permit = 1;
     finish_traffic();
+  endtask
+
+  // held-back pair that ends its request, then a request of another group
+  // With one half empty, the second pair of an empty queue flags a link conflict in A0, so the
+  // pair taken next is held back after its request has left. The queue of the same member in the
+  // next request's group holds descriptors, so a lookup in that group would link the held-back
+  // pair into its ring.
+  task automatic held_back_end();
+    int first_queue;
+    int ending_queue;
+    int other_queue;
+
+    first_queue = idle_queue();
+    ending_queue = idle_queue();
+    other_queue = -1;
+    for (int g = 1; g < 32 && other_queue < 0; g++)
+      if (model.rings[(ending_queue + 16 * g) % QUEUES].size() > 0)
+        other_queue = (ending_queue + 16 * g) % QUEUES;
+    if (other_queue < 0) begin
+      error("bench: no queue with descriptors shares a member with the ending queue");
+      return;
+    end
+
+    request_fetch(first_queue, 4);
+    request_fetch(ending_queue, 2);
+    request_fetch(other_queue, 2);
+    wait_all_tagged(400);
+    if (queue_tag_cycle[ending_queue] - queue_tag_cycle[first_queue] != 2)
+      error($sformatf("pair of queue %0d tagged %0d cycles after the last pair of queue %0d, expected 2 (held back)",
+                      ending_queue, queue_tag_cycle[ending_queue] - queue_tag_cycle[first_queue], first_queue));
   endtask
 
   // pattern 0 frees every slot of a group, 1 all but position 1, 2 as 1 but group 0 whole,
