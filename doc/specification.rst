@@ -674,21 +674,23 @@ The synthesis column is a flat Yosys synthesis of commit f3df61c at the
 default ``WRQ_DEPTH`` of 2, mapped by ABC to the RVT and LVT cells at 1,000 ps
 without timing repair, with the outline computed as the flow does. Run r03
 took the RTL of commit 2b85952 at the same depth through the flow's own
-synthesis and placement, and run r08 the frozen RTL of commit e2c5088.
+synthesis and placement, run r08 the frozen RTL of commit e2c5088, and run
+r10 the RTL of commit 71cc187, changed after the freeze within the fixed
+outline.
 Flops are counted as the scan flops that replace them before placement, and
 the core area includes the macros.
 
-==================  ============  ==================  ==================  ==================
-Item                Estimate      Synthesis f3df61c   Run r03             Run r08, frozen
-==================  ============  ==================  ==================  ==================
-cells               61,100        106,473             113,387             129,827
-flops               21,500        20,954              21,079              21,988
-clock gates         1,600         1,560               not counted         not counted
-cell area           12,800 um2    16,330 um2          16,409 um2          18,361 um2
-core area           37,600 um2    44,370 um2          44,920 um2          49,115 um2
-core outline        229 x 164 um  249 x 178 um        250.56 x 179.28 um  261.36 x 187.92 um
-utilization         52%           52%                 52%                 52%
-==================  ============  ==================  ==================  ==================
+==================  ============  ==================  ==================  ==================  ==================
+Item                Estimate      Synthesis f3df61c   Run r03             Run r08, frozen     Run r10
+==================  ============  ==================  ==================  ==================  ==================
+cells               61,100        106,473             113,387             129,827             127,225
+flops               21,500        20,954              21,079              21,988              22,131
+clock gates         1,600         1,560               not counted         not counted         1,561
+cell area           12,800 um2    16,330 um2          16,409 um2          18,361 um2          18,280 um2
+core area           37,600 um2    44,370 um2          44,920 um2          49,115 um2          49,115 um2
+core outline        229 x 164 um  249 x 178 um        250.56 x 179.28 um  261.36 x 187.92 um  261.36 x 187.92 um
+utilization         52%           52%                 52%                 52%                 50.9%
+==================  ============  ==================  ==================  ==================  ==================
 
 Cell counts are those after synthesis. The other cells of run r03 number
 83,959 at about 0.10 um2 on average, more than twice the estimate, because the

@@ -90,7 +90,7 @@ Detailed route
      - 42.3 GB
      - 43,470
 
-The route was stopped at 80% of its first pass, 2 h 24 min after it started, because the
+The route was stopped at 80% of its first pass, 2 h 33 min after it started, because the
 remaining passes could not end within the session. The first pass alone would have taken about
 2 h 40 min, and the later passes start from over 40,000 violations. The machine has 47 GB. Other
 jobs beside the route were stopped by the kernel's out-of-memory killer while it held 40 GB, and a

@@ -103,6 +103,17 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - 43,470 at 80% of the first pass
      - 29,837, 61% after the repair
 
+   * - r10
+     - RTL 71cc187 (changed after the freeze), flow 11ccfef; placement at 6 threads, later stages at 8
+     - shift-hold stage
+     - -143.1 at placement; -168.1 after the tree, -175.0 after the hold stage (propagated clocks)
+     - -6.0 at placement; -61 after the tree, -88 after the hold stage
+     - +8.8 at placement; +3.4 at FF after the hold stage
+     - not routed
+     - not routed
+     - 26,021, 53% at placement
+
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
-`r08 <r08_frozen_placement.rst>`__, `r09 <r09_route_attempt.rst>`__.
+`r08 <r08_frozen_placement.rst>`__, `r09 <r09_route_attempt.rst>`__,
+`r10 <r10_post_freeze_placement.rst>`__.

@@ -6,25 +6,24 @@ the DMA read engine, puts the descriptors that return out of order back in ring 
 at a pace set by the consumer's occupancy events. It is one flat hardened block, `dci`, on ASAP7 at
 800 MHz, with eight 256x64 SRAM macros and four 128x64 register files. The chip carries four instances.
 
-![placed block, run r08](runs/r08_place.png)
+![placed block, run r10](runs/r10_place.png)
 
-The block is not signed off. The RTL of commit e2c5088 is frozen, with a core of 261.36 x 187.92 um
-(die 263.52 x 190.08 um), fixed from its synthesized area at 52% utilization and 1.4:1. The frozen
-RTL changes only for a reason from a run report, a review finding or a failing test. It
-has been placed at 1.25 ns (run r08). The RTL before it was taken through the clock tree, hold
-repair and global route (run r05), and its detailed route was stopped half-way through the first
-iteration. No routed block, GDS, hand-off view or full sign-off run exists yet, and setup timing
+The block is not signed off. The RTL of commit e2c5088 was frozen with a core of 261.36 x 187.92 um
+(die 263.52 x 190.08 um), fixed from its synthesized area at 52% utilization and 1.4:1. Since then
+the RTL has changed only for reasons given by run r08's report, in the changes merged by commit
+71cc187, and the outline has stayed fixed. That RTL has been placed at 1.25 ns (run r10), 57 ps
+closer to the period than the frozen RTL. The frozen RTL was taken through the clock tree, hold
+repair and global route (runs r08 and r09), and r09's detailed route was stopped at 80% of its
+first pass. No routed block, GDS, hand-off view or full sign-off run exists yet, and setup timing
 misses the period.
 
 ## Targets and results
 
-Bench figures come from `signoff run signoff/dci.toml --only design,bench` and `--only
-mutants,coverage` on the frozen RTL of commit e2c5088, and the mutant figures from `--only
-design,bench,mutants` on commit e0a4b51, which adds the bench's arbiter sweep and one-slot-per-group
-free patterns to that RTL. Layout figures come from the runs named in the
-table, at the SS corner with placement-estimated parasitics and ideal clocks unless the row says
-otherwise. Timing through the SRAM macros rests on their typical-only views with a 10% derate, so
-those figures are estimates.
+Bench, mutant and coverage figures come from `signoff run signoff/dci.toml --only
+lock,design,bench,mutants,coverage` on commit 71cc187. Layout figures come from the runs named in
+the table, at the SS corner with placement-estimated parasitics and ideal clocks unless the row
+says otherwise. Timing through the SRAM macros rests on their typical-only views with a 10% derate,
+so those figures are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -32,16 +31,16 @@ those figures are estimates.
 | release rate, exactly four ready queues | 1000 per mille | 1000 with all data landed, 1000 while the queues refill | bench `workload` |
 | release latency, return to `desc_valid` | at most 10 cycles | 8 | bench `latency` |
 | burst at two descriptors a beat, one bank | 4·WRQ_DEPTH = 8 beats | 9 | bench `burst` |
-| mutants caught | 85% of all, 70% of control | 28 of 30, 20 of 20 | signoff `mutants` |
+| mutants caught | 85% of all, 70% of control | 26 of 30, 18 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff `coverage` |
-| standard cells at synthesis | about 49,000 | 129,827 (122,468 without buffers and ties) | r08 synthesis |
-| setup at SS, functional mode | WNS 0 | -200 ps, TNS -5.6 ns | r08 placement |
-| hold at SS and FF, propagated clocks | 0 | -5.6 ps at FF after the hold stage, five endpoints short of setup room | r08 hold stage |
-| utilization | 52% at the floorplan | 52% at the floorplan, 54% after placement | r08 |
-| SLVT share | at most 28% of cells | 2.2% | r08 placement |
-| slew after global route | the cells' Liberty limits | 243 pins over after repair (2,680 before) | r07 (RTL 2b85952) |
-| port budgets, drivers, loads, exceptions | the locked limits | pass | `signoff run --early` on the global placement of the CI run of commit 0a7f7af |
-| floorplan and scan targets | pins by edge, mirrored bank pairs, keep-outs, 16 chains, M7 reservation blockages, frozen outline | pass | `make check-floorplan` in the same CI run |
+| standard cells at synthesis | about 49,000 | 127,225 (120,702 without buffers and ties) | r10 synthesis |
+| setup at SS, functional mode | WNS 0 | -143 ps, TNS -6.0 ns (frozen RTL: -200 ps, r08) | r10 placement |
+| hold at SS and FF, propagated clocks | 0 | +3.4 ps at FF and +8.5 ps at SS after the hold stage, with 18,335 delay cells; one endpoint has no setup room for the 10 ps margin (frozen RTL: -5.6 ps at FF, r08) | r10 hold stage |
+| utilization | 52% at the floorplan | 50.9% from the synthesized area, 53% after placement | r10 |
+| SLVT share | at most 28% of cells | 2.2% | r10 placement |
+| slew after global route | the cells' Liberty limits | 366 pins over after repair (3,295 before) | r09 (frozen RTL) |
+| port budgets, drivers, loads, exceptions | the locked limits | pass | `signoff run --early` on r10's global placement |
+| floorplan and scan targets | pins by edge, mirrored bank pairs, keep-outs, 16 chains, M7 reservation blockages, frozen outline | pass | `make check-floorplan` on r10's global placement |
 | no 256x128 view | none in netlists, databases or settings | pass | `make check-no-256x128` |
 | scan shift through every chain | 16 chains | pass, 21,079 flops in 1,463 cycles | `make scan-sim` on r03's global placement (RTL 2b85952) |
 | setup and hold after routing, static IR drop, DRC, LVS, antennas, routed M7 reservation, four-state simulation | | not run, no routed block | |
@@ -53,17 +52,27 @@ first estimate left out, make most of the difference (`doc/design_review.rst`, R
 
 ## Open items
 
-- Setup timing misses the period: -200 ps at placement on the frozen RTL (run r08). The worst
-  families are listed in `runs/r08_frozen_placement.rst`.
-- No detailed route has finished. On the RTL before the freeze, with 18,234 hold delay cells at 61%
-  utilization, the first routing iteration had reached half of the block after an hour and 35 GB
-  (`runs/r05_first_route.rst`). Fill, GDS, SPEF, the hand-off views (LEF abstract, Liberty at SS and
-  FF, pin order, netlist, SDC), the project's own checks of the routed block and the full sign-off run
-  in both modes follow the first routed build. `make signoff` runs them all.
-- The clock tree spreads by 171 ps at SS, and that spread is the main source of the hold cells.
-- The block has 129,827 cells at synthesis against about 49,000 in the requirements. The locked limits
-  plan 98,000 cells, which is not the requirements' figure, so the `size` check allows up to 147,000.
-  Both are listed in `signoff/pending`.
+- Setup timing misses the period: -143 ps at placement (run r10). The worst path is the arbiter's
+  late request, whose 512 interval compares and their OR select the member pick. Its mask depends
+  only on the W4 queue and the last grant, both known a cycle earlier, so it can be registered
+  beside the arbiter. The other families are within 82 ps (`runs/r10_post_freeze_placement.rst`).
+- No detailed route has finished. Run r09 took the frozen RTL's global route (no overflow, M2 at
+  62%) into the detailed route, which reached 80% of its first pass after 2 h 6 min with 43,470
+  violations and 42 GB of the machine's 47 GB, and was stopped (`runs/r09_route_attempt.rst`).
+  A route of this size does not end inside one working session on this machine, so the block needs
+  fewer cells (fewer hold cells above all) before the next attempt, and that route must start at the
+  beginning of a session. Fill, GDS, SPEF, the hand-off views (LEF abstract, Liberty at SS and FF,
+  pin order, netlist, SDC), the project's own checks of the routed block and the full sign-off run
+  in both modes follow the first routed build. `make signoff` runs them all. The finish stage and
+  the GDS stream were tried on r09's global-route database and run, and a logic-only sign-off run
+  on r08's shift-hold database passed size, structure, crossings, equiv, rtl and gatesim.
+- The clock tree spreads by 167 ps at the flops (r10). The tree builder clocks the 1,561 clock gates
+  from a tree of their own, about 100 ps ahead of the ungated flops, and the flops behind the larger
+  gates come last. That spread, with the 5% derate on the clock paths, is the main source of the
+  hold delay cells (19,542 in r08, 12% of the cells at global route).
+- The block has 127,225 cells at synthesis against about 49,000 in the requirements. The locked
+  limits plan 98,000 cells, which is not the requirements' figure, so the `size` check allows up to
+  147,000. Both are listed in `signoff/pending`.
 - Two mutants survive the bench, within its limits. The clock pin of one head-row clock gate inverted
   (`dci_clock_gate.v`) only moves the capture edge of a row whose data is stable then. The load enable
   of `u_list.w2_field` stuck at 1 (`dci_list.v`) changes the register only in cycles without a release
