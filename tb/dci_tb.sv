@@ -240,6 +240,7 @@ module dci_tb;
   bit sweep_check = 0;
   int sweep_last = -1;
   int sweep_seen = 0;
+  int late_waited = 0;
 
   // results of accesses started in a forked process
   bit background_reads = 0;
@@ -905,9 +906,101 @@ module dci_tb;
     dma.auto_permit = 1;
   endtask
 
+  // queues 0 to 3 stream while the lone descriptors of higher queues land one at a time
+  // With four queues streaming, W4 hands each of them back to the arbiter as a late request, and
+  // a queue that lands above them waits through those late requests until the pick wraps. A
+  // queue that leaves exactly 9 cycles after its return was picked at once and waited through
+  // none, so it is landed again in a later round, and the gap before the next landing grows by a
+  // cycle to move it off that phase. Pacing delays are 0.
+  task automatic late_heads(ref int landers[$], ref int retry[$]);
+    int streaming[$];
+    int chosen[$];
+    int gap;
+    int waited;
+    int lowest;
+    int queue;
+    longint latency;
+
+    streaming = '{0, 1, 2, 3};
+    dma.auto_permit = 0;
+    dma.in_order = 0;
+    dma.delay_min = 0;
+    dma.delay_max = 4;
+    ready_percent = 0;
+    foreach (streaming[i])
+      repeat (32) request_fetch(streaming[i], 4);
+    while (landers.size() > 0 && chosen.size() < 48)
+      chosen.push_back(landers.pop_front());
+    foreach (chosen[i])
+      request_fetch(chosen[i], 1);
+    wait_all_tagged(2000);
+    foreach (streaming[i])
+      void'(dma.permit_queue(streaming[i]));
+    waited = 0;
+    while (dma.permitted() > 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(20);
+
+    arbiter_queues = streaming;
+    foreach (chosen[i])
+      arbiter_queues.push_back(chosen[i]);
+    arbiter_queues.sort();
+    arbiter_last = -1;
+    arbiter_seen = 0;
+    arbiter_check = 1;
+    log_releases = 1;
+    ready_percent = 100;
+    waited = 0;
+    while (arbiter_seen < 12 && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+
+    gap = 1;
+    while (chosen.size() > 0) begin
+      lowest = QUEUES;
+      foreach (streaming[i])
+        if (model.rings[streaming[i]].size() < lowest)
+          lowest = model.rings[streaming[i]].size();
+      if (lowest < 8)
+        break;
+      queue = chosen.pop_front();
+      release_log[queue].delete();
+      void'(dma.permit_queue(queue));
+      waited = 0;
+      while (release_log[queue].size() == 0 && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      if (release_log[queue].size() == 0) begin
+        error($sformatf("late head of queue %0d not released after %0d cycles", queue, waited));
+        break;
+      end
+      latency = release_log[queue][0].released - release_log[queue][0].returned;
+      if (latency <= 9) begin
+        retry.push_back(queue);
+        gap++;
+      end
+      else
+        late_waited++;
+      cycles(gap % 4);
+    end
+    foreach (chosen[i])
+      landers.push_back(chosen[i]);
+
+    void'(dma.permit_all());
+    wait_drained(1000);
+    arbiter_check = 0;
+    log_releases = 0;
+    dma.auto_permit = 1;
+  endtask
+
   // every queue, then one in every group and a few more
   task automatic test_round_robin();
     int queues[$];
+    int retry[$];
     int queue;
     for (int q = 0; q < QUEUES; q++)
       queues.push_back(q);
@@ -928,6 +1021,24 @@ module dci_tb;
     lone_queue($urandom_range(1, QUEUES - 1));
     for (int shift = 0; shift < 16; shift++)
       group_sweep(shift);
+
+    // every queue above the four streaming ones lands once while they stream
+    queues.delete();
+    for (int q = 4; q < QUEUES; q++)
+      queues.push_back(q);
+    queues.shuffle();
+    late_waited = 0;
+    for (int round = 0; round < 40 && (queues.size() > 0 || retry.size() > 0); round++) begin
+      if (queues.size() == 0) begin
+        queues = retry;
+        retry.delete();
+      end
+      late_heads(queues, retry);
+    end
+    $display("NOTE %0d landed heads waited through late requests, %0d did not", late_waited,
+             queues.size() + retry.size());
+    if (late_waited != QUEUES - 4)
+      error($sformatf("only %0d of %0d landed heads waited through late requests", late_waited, QUEUES - 4));
   endtask
 
   // ring order under random return order, lanes and delays
