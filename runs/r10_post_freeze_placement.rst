@@ -118,3 +118,20 @@ Clock tree and hold
 
 The same tree built with ``-no_insertion_delay``, which balances the clock gates as if they were
 flops, spread from 296 to 585 ps (289 ps), so it was not used.
+
+Global route
+------------
+
+The global route, with the per-layer adjustments of r09, has no overflow (M2 61%, M3 59%, M4 53%,
+M5 35%, M6 43%, M7 11% of the derated capacity). The electrical repair after it took the slew
+misses from 5,586 to 292, with 1,660 buffers on 774 nets and 176 cells resized, and the stage ended
+at 60% utilization (29,613 um2) after 3,179 s. On global-route parasitics the WNS is -522.0 ps before
+the repair and -654.5 ps after it, TNS -509 ns, and hold at FF -63.3 ps.
+
+The worst setup paths run from the walker's registered bank write (``u_walker.retired_address``)
+through the wake decode into the landed rows of the scheduler (``u_sched.landed``), which were at
+-40 ps at placement. The worst hold paths are short walker paths between the ``awaited``,
+``landed`` and ``next_valid`` rows (-56 to -63 ps at FF), which the hold stage had left at +3.4 ps
+on placement parasitics. Both point at long wires in the lower middle of the block, where the
+per-queue and per-slot rows lie, that the placement estimate saw as short. No detailed route was
+started.

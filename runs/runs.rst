@@ -105,13 +105,13 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
 
    * - r10
      - RTL 71cc187 (changed after the freeze), flow 11ccfef; placement at 6 threads, later stages at 8
-     - shift-hold stage
-     - -143.1 at placement; -168.1 after the tree, -175.0 after the hold stage (propagated clocks)
-     - -6.0 at placement; -61 after the tree, -88 after the hold stage
-     - +8.8 at placement; +3.4 at FF after the hold stage
+     - global route
+     - -143.1 at placement; -175.0 after the hold stage (propagated clocks); -654.5 at global route after repair
+     - -6.0 at placement; -88 after the hold stage; -509 at global route
+     - +8.8 at placement; +3.4 at FF after the hold stage; -63.3 at FF at global route
+     - 0
      - not routed
-     - not routed
-     - 26,021, 53% at placement
+     - 26,021, 53% at placement; 29,613, 60% at global route
 
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
