@@ -12,9 +12,9 @@ The block is not signed off. The RTL of commit e2c5088 was frozen with a core of
 (die 263.52 x 190.08 um), fixed from its synthesized area at 52% utilization and 1.4:1. Since then
 the RTL has changed only for reasons given by run r08's report, in the changes merged by commit
 71cc187, and the outline has stayed fixed. That RTL has been placed at 1.25 ns (run r10), 57 ps
-closer to the period than the frozen RTL. The frozen RTL was taken through the clock tree, hold
-repair and global route (runs r08 and r09), and r09's detailed route was stopped at 80% of its
-first pass. No routed block, GDS, hand-off view or full sign-off run exists yet, and setup timing
+closer to the period than the frozen RTL, and taken through the clock tree, hold stages and global
+route. The frozen RTL went the same way (runs r08 and r09), and r09's detailed route was stopped at
+80% of its first pass. No routed block, GDS, hand-off view or full sign-off run exists yet, and setup timing
 misses the period.
 
 ## Targets and results
@@ -56,6 +56,8 @@ first estimate left out, make most of the difference (`doc/design_review.rst`, R
   late request, whose 512 interval compares and their OR select the member pick. Its mask depends
   only on the W4 queue and the last grant, both known a cycle earlier, so it can be registered
   beside the arbiter. The other families are within 82 ps (`runs/r10_post_freeze_placement.rst`).
+  On global-route parasitics the same RTL reads -654.5 ps, on the walker's bank write into the
+  scheduler's landed rows, and -63.3 ps of hold at FF on short walker row paths.
 - No detailed route has finished. Run r09 took the frozen RTL's global route (no overflow, M2 at
   62%) into the detailed route, which reached 80% of its first pass after 2 h 6 min with 43,470
   violations and 42 GB of the machine's 47 GB, and was stopped (`runs/r09_route_attempt.rst`).
