@@ -5,7 +5,7 @@ RTL     ?= $(wildcard rtl/*.v)
 SDC     ?= constraints/dci_func.sdc
 THREADS ?= 8
 # detailed route alone takes most of the machine: the other stages run beside it at THREADS
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 10
 LOGS    := $(BUILD)/logs
 SIGNOFF := build/signoff
 # CI checks the floorplan, scan and constraints on a plain global placement, without the pin

@@ -325,6 +325,7 @@ close $file
 # setup repair on the built tree, slvt allowed
 report_checks -path_delay max -digits 1 > $reports/cts_setup_skewed.txt
 unset_dont_use $slvt_cells
+set_dont_use $dont_use
 repair_timing -setup -skip_last_gasp -max_iterations $setup_repair_iterations
 set_dont_use $slvt_cells
 detailed_placement

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/hold_cells.tcl
 read_libs {slow fast}
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -47,14 +48,22 @@ detailed_placement
 global_route -start_incremental
 repair_design
 unset_dont_use $slvt_cells
+set_dont_use $dont_use
 repair_timing -setup -skip_last_gasp -max_iterations $setup_repair_iterations
 set_dont_use $slvt_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 
-# Hold is only reported here. insert_buffer inside an incremental route that had no
-# detailed_placement before it stopped OpenROAD with a floating-point exception in the legalizer
-# (run r05), and the misses left after the placement-based repair are few and small.
+# hold at both corners on the global routes, inside an incremental route
+# Run r19 read -54.8 ps at FF at the banks' write data after global route, against +15 ps at the
+# same macros on the hold stage's placement estimate. insert_buffer inside an incremental route
+# with no detailed_placement before it stopped OpenROAD in the legalizer (run r05), so the
+# legalizer is set up first.
+global_route -start_incremental
+detailed_placement
+insert_hold_cells {fast slow} $hold_margin $grt_hold_passes $reports/grt_hold_passes.txt -global_routing grt_hold
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold.rpt
+
 check_placement -verbose -report_file_name $reports/grt_check.txt
 
 estimate_parasitics -global_routing

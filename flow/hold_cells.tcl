@@ -4,10 +4,10 @@
 # cells go in by the thousand between timing updates.
 
 # worst hold slack of every endpoint under the margin, by scene
-proc hold_misses {scenes margin} {
+proc hold_misses {scenes margin {prefix hold}} {
     set misses [dict create]
     foreach scene $scenes {
-        set report_file $::reports/hold_endpoints_$scene.txt
+        set report_file $::reports/${prefix}_endpoints_$scene.txt
         report_checks -path_delay min -group_path_count 1000000 -format end -scenes $scene > $report_file
         set channel [open $report_file]
         set lines [split [read $channel] "\n"]
@@ -42,13 +42,13 @@ proc hold_chain {need} {
     return $chain
 }
 
-proc insert_hold_cells {scenes margin passes report_file {parasitics -placement}} {
+proc insert_hold_cells {scenes margin passes report_file {parasitics -placement} {prefix hold}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set file [open $report_file w]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         estimate_parasitics $parasitics
-        set misses [hold_misses $scenes $margin]
+        set misses [hold_misses $scenes $margin $prefix]
         puts $file "pass $pass: [dict size $misses] endpoints under $margin ps"
         if {![dict size $misses]} break
         set inserted 0

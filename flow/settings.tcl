@@ -34,6 +34,9 @@ set corner_libs(fast) [concat [vt_libs LVT FF] [vt_libs RVT FF] [vt_libs SLVT FF
 
 # cells kept out
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
+# SLVT cells serve setup repair only. Releasing their pattern also releases the SLVT members of
+# the list above: run r19's setup repair put two HB2xp67 SLVT delay cells into the core reset's
+# fanout tree (318 ps of its -102.9 ps path), so every release is followed by the list again.
 set slvt_cells *_ASAP7_75t_SL
 
 # synthesis
@@ -120,10 +123,10 @@ set skew_passes 5
 # M7 stayed under 40%; the lower layers give up more, so that the global route lifts long nets.
 set routing_adjustments {M2 0.40 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 
-# detailed route: the last pass, counted from 0, since a run has no checkpoint and must end inside a
-# session. Run r12's first pass took 2 h 42 min at 12 threads and left 66,824 violations, and its
-# second pass (end iteration 1) had reached 20% after 46 min when it was stopped.
-set route_end_iter 0
+# detailed route: the last pass, counted from 0. Run r12's first pass took 2 h 42 min at 12 threads and
+# r18's 2 h 15 min at 10; a second detailed_route on a routed database starts over at pass 0 (r18), so
+# the route runs uncapped in one session: 64 passes at most, ending early once no violation is left.
+set route_end_iter 64
 
 # eco on the routed block, one corner a session: setup, slew and capacitance at SS, then hold at FF
 set eco_hold_margin 5
@@ -138,6 +141,9 @@ set hold_cell_delays {HB1xp67_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 28 HB3xp67_ASAP
 set hold_cell_setup_delays {HB1xp67_ASAP7_75t_R 40 HB2xp67_ASAP7_75t_R 62 HB3xp67_ASAP7_75t_R 86 HB4xp67_ASAP7_75t_R 112}
 set hold_slow_ratio 0.5
 set hold_setup_guard 20
+# hold again on the global routes: run r19 read -54.8 ps at FF at the banks' write data there,
+# where the hold stage's placement estimate had read +15 ps at the same macros
+set grt_hold_passes 2
 
 proc read_lefs {} {
     global tech_lef cell_lefs macro_lefs
