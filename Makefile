@@ -36,7 +36,7 @@ define stage
 endef
 
 .PHONY: kit synth floorplan scan pdn gpl place cts grt route eco finish gds views handoff signoff model early ci ci-function ci-flow
-.PHONY: cells-by-unit cells-by-unit-fails
+.PHONY: cells-by-unit cells-by-unit-fails clock-reports
 .PHONY: own-checks scan-sim-final check-m7 check-m7-fails check-m7-abstract check-m7-abstract-fails check-physical check-physical-fails four-state four-state-fails check-floorplan check-floorplan-fails scan-sim scan-sim-fails check-no-256x128 check-no-256x128-fails check-tests
 
 kit: $(KIT)/config.mk
@@ -164,6 +164,20 @@ signoff: handoff
 	signoff run signoff/dci.toml -j 8 --out $(SIGNOFF)/dci
 
 own-checks: scan-sim-final check-no-256x128 check-m7 check-m7-fails check-m7-abstract check-m7-abstract-fails check-physical check-physical-fails four-state four-state-fails
+
+# clock arrival by tree part (slow and fast) and clock slew at TT, on the global route's estimates
+# or, with CLOCK_DB and CLOCK_PARASITICS=spef:FILE, on any other database
+CLOCK_DB ?= $(BUILD)/6_1_grt.odb
+CLOCK_PARASITICS ?= global_routing
+clock-reports: scripts/clock_groups.tcl scripts/clock_slew.tcl
+	@test -f $(CLOCK_DB) || { echo "clock-reports: no database $(CLOCK_DB)"; exit 1; }
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	for corner in slow fast; do ROUTED_DB=$(CLOCK_DB) CORNER=$$corner PARASITICS=$(CLOCK_PARASITICS) \
+	    OUTPUT=$(BUILD)/reports/clock_groups_$$corner.txt $(OPENROAD) scripts/clock_groups.tcl > $(LOGS)/clock_groups_$$corner.log 2>&1 || exit 1; done
+	ROUTED_DB=$(CLOCK_DB) PARASITICS=$(CLOCK_PARASITICS) OUTPUT=$(BUILD)/reports/clock_slew_typical.txt \
+	    $(OPENROAD) scripts/clock_slew.tcl > $(LOGS)/clock_slew.log 2>&1
+	cat $(BUILD)/reports/clock_groups_slow.txt $(BUILD)/reports/clock_groups_fast.txt
+	head -20 $(BUILD)/reports/clock_slew_typical.txt
 
 # the chains as re-ordered after the clock tree
 scan-sim-final: $(BUILD)/7_final.odb $(TREE_SCAN_CHAINS)

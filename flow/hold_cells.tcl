@@ -42,6 +42,22 @@ proc hold_chain {need} {
     return $chain
 }
 
+# The pin of a failing hold path, from its end back to its launching register, that is nearest the
+# end and whose setup slack carries the delay cells. Run r20 put whole chains at the banks' write
+# data, where the pool entries' short paths meet the retire pick's long ones, and missed setup by
+# 85.4 ps; the entry's own branch into the write-data select had over 700 ps of setup slack.
+proc hold_branch_pin {pin scenes cost} {
+    set path_end [lindex [find_timing_paths -path_delay min -to $pin -scenes $scenes] 0]
+    if {$path_end eq ""} { return "" }
+    foreach path_pin [[$path_end path] pins] {
+        if {[$path_pin is_top_level_port]} { return "" }
+        if {[[sta::sta_to_db_pin $path_pin] isClocked]} { return "" }
+        if {[get_property $path_pin direction] ne "input"} continue
+        if {[get_property $path_pin slack_max] - $::hold_setup_guard >= $cost} { return $path_pin }
+    }
+    return ""
+}
+
 proc insert_hold_cells {scenes margin passes report_file {parasitics -placement} {prefix hold}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -53,6 +69,7 @@ proc insert_hold_cells {scenes margin passes report_file {parasitics -placement}
         if {![dict size $misses]} break
         set inserted 0
         set short 0
+        set moved 0
         dict for {name slacks} $misses {
             # the slow corner sees each cell at about twice its fast delay
             set need 0
@@ -70,7 +87,23 @@ proc insert_hold_cells {scenes margin passes report_file {parasitics -placement}
             }
             set iterm [sta::sta_to_db_pin $pin]
 
-            # cells that the pin's setup slack can't carry stay out, and the pin is listed
+            # the whole chain goes in at the pin of the failing path nearest its end that can carry it
+            set cost 0
+            foreach cell [hold_chain $need] { set cost [expr {$cost + [dict get $::hold_cell_setup_delays $cell]}] }
+            set branch [hold_branch_pin $pin [dict keys $slacks] $cost]
+            if {$branch ne ""} {
+                if {$branch ne $pin} { incr moved }
+                set box [[sta::sta_to_db_pin $branch] getBBox]
+                set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+                foreach cell [hold_chain $need] {
+                    insert_buffer -buffer_cell $cell -load_pins $branch -location $location \
+                        -buffer_name hold_cell -net_name hold_net
+                    incr inserted
+                }
+                continue
+            }
+
+            # otherwise cells that the pin's setup slack can't carry stay out, and the pin is listed
             # A macro input keeps its whole chain, because its hold at FF can't be mended by the
             # clock period and its setup rests on a typical-only view.
             set setup_room [expr {[get_property $pin slack_max] - $::hold_setup_guard}]
@@ -95,7 +128,7 @@ proc insert_hold_cells {scenes margin passes report_file {parasitics -placement}
                 incr inserted
             }
         }
-        puts $file "pass $pass: $inserted delay cells, $short endpoints short of setup room"
+        puts $file "pass $pass: $inserted delay cells, $moved endpoints mended on a branch, $short endpoints short of setup room"
         flush $file
         detailed_placement
     }

@@ -31,6 +31,8 @@ set cell_lefs [list \
 # the macros have only a typical view, so every corner reads it
 set corner_libs(slow) [concat [vt_libs LVT SS] [vt_libs RVT SS] [vt_libs SLVT SS] $macro_libs]
 set corner_libs(fast) [concat [vt_libs LVT FF] [vt_libs RVT FF] [vt_libs SLVT FF] $macro_libs]
+# typical, for the clock slew that sign-off judges at TT
+set corner_libs(typical) [concat [vt_libs LVT TT] [vt_libs RVT TT] [vt_libs SLVT TT] $macro_libs]
 
 # cells kept out
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
