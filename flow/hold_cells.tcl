@@ -42,13 +42,18 @@ proc hold_chain {need} {
     return $chain
 }
 
+# delay of a chain of delay cells at SS, as setup sees it
+proc hold_chain_cost {chain} {
+    set cost 0
+    foreach cell $chain { set cost [expr {$cost + [dict get $::hold_cell_setup_delays $cell]}] }
+    return $cost
+}
+
 # The pin of a failing hold path, from its end back to its launching register, that is nearest the
 # end and whose setup slack carries the delay cells. Run r20 put whole chains at the banks' write
 # data, where the pool entries' short paths meet the retire pick's long ones, and missed setup by
 # 85.4 ps; the entry's own branch into the write-data select had over 700 ps of setup slack.
-proc hold_branch_pin {pin scenes cost} {
-    set path_end [lindex [find_timing_paths -path_delay min -to $pin -scenes $scenes] 0]
-    if {$path_end eq ""} { return "" }
+proc hold_branch_pin {path_end cost} {
     foreach path_pin [[$path_end path] pins] {
         if {[$path_pin is_top_level_port]} { return "" }
         if {[[sta::sta_to_db_pin $path_pin] isClocked]} { return "" }
@@ -56,6 +61,29 @@ proc hold_branch_pin {pin scenes cost} {
         if {[get_property $path_pin slack_max] - $::hold_setup_guard >= $cost} { return $path_pin }
     }
     return ""
+}
+
+# Each failing path into an endpoint, up to hold_paths_per_endpoint of them, gets its own branch:
+# at a bank's write data each bit selects among many pool entries, and run r21, which mended only
+# the worst path of each endpoint in a pass, left -44.7 ps after two passes. Returns a dict from
+# branch pin name to {pin need}; the name "" holds the largest need that no branch can carry.
+proc hold_fixes {pin slacks margin} {
+    set fixes [dict create]
+    dict for {scene worst} $slacks {
+        foreach path_end [find_timing_paths -path_delay min -to $pin -scenes $scene -unique_paths_to_endpoint \
+                -group_path_count $::hold_paths_per_endpoint -endpoint_path_count $::hold_paths_per_endpoint \
+                -slack_max $margin] {
+            set need [expr {$margin - [sta::time_sta_ui [$path_end slack]]}]
+            if {$scene eq "slow"} { set need [expr {$need * $::hold_slow_ratio}] }
+            if {$need <= 0} continue
+            set branch [hold_branch_pin $path_end [hold_chain_cost [hold_chain $need]]]
+            set key [expr {$branch eq "" ? "" : [get_full_name $branch]}]
+            if {![dict exists $fixes $key] || [lindex [dict get $fixes $key] 1] < $need} {
+                dict set fixes $key [list $branch $need]
+            }
+        }
+    }
+    return $fixes
 }
 
 proc insert_hold_cells {scenes margin passes report_file {parasitics -placement} {prefix hold}} {
@@ -87,21 +115,28 @@ proc insert_hold_cells {scenes margin passes report_file {parasitics -placement}
             }
             set iterm [sta::sta_to_db_pin $pin]
 
-            # the whole chain goes in at the pin of the failing path nearest its end that can carry it
-            set cost 0
-            foreach cell [hold_chain $need] { set cost [expr {$cost + [dict get $::hold_cell_setup_delays $cell]}] }
-            set branch [hold_branch_pin $pin [dict keys $slacks] $cost]
-            if {$branch ne ""} {
-                if {$branch ne $pin} { incr moved }
+            # the whole chain goes in at the pin of each failing path nearest its end that can carry it
+            # A chain at the endpoint itself serves every path into it, and one further up as well
+            # would stack on it unseen by the setup check, so the endpoint's chain then goes alone.
+            set fixes [hold_fixes $pin $slacks $margin]
+            if {[dict exists $fixes [get_full_name $pin]]} {
+                set fixes [dict create [get_full_name $pin] [dict get $fixes [get_full_name $pin]]]
+            }
+            set rest 0
+            dict for {key fix} $fixes {
+                lassign $fix branch branch_need
+                if {$key eq ""} { set rest $branch_need; continue }
+                if {$key ne [get_full_name $pin]} { incr moved }
                 set box [[sta::sta_to_db_pin $branch] getBBox]
                 set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-                foreach cell [hold_chain $need] {
+                foreach cell [hold_chain $branch_need] {
                     insert_buffer -buffer_cell $cell -load_pins $branch -location $location \
                         -buffer_name hold_cell -net_name hold_net
                     incr inserted
                 }
-                continue
             }
+            if {$rest <= 0} continue
+            set need $rest
 
             # otherwise cells that the pin's setup slack can't carry stay out, and the pin is listed
             # A macro input keeps its whole chain, because its hold at FF can't be mended by the
@@ -128,7 +163,7 @@ proc insert_hold_cells {scenes margin passes report_file {parasitics -placement}
                 incr inserted
             }
         }
-        puts $file "pass $pass: $inserted delay cells, $moved endpoints mended on a branch, $short endpoints short of setup room"
+        puts $file "pass $pass: $inserted delay cells, $moved branches mended, $short endpoints short of setup room"
         flush $file
         detailed_placement
     }

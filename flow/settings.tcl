@@ -145,7 +145,9 @@ set hold_slow_ratio 0.5
 set hold_setup_guard 20
 # hold again on the global routes: run r19 read -54.8 ps at FF at the banks' write data there,
 # where the hold stage's placement estimate had read +15 ps at the same macros
-set grt_hold_passes 2
+set grt_hold_passes 3
+# failing hold paths into one endpoint that get a branch of their own in a pass
+set hold_paths_per_endpoint 16
 
 proc read_lefs {} {
     global tech_lef cell_lefs macro_lefs

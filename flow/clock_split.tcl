@@ -1,0 +1,67 @@
+# Clock nets whose sinks see more slew at SS than the limit are split once: the half of the sinks
+# farther from the driver moves behind a copy of the driver, placed at that half's centre and fed
+# from the driver's own input, so both halves keep the driver's level in the tree.
+proc split_clock_nets {limit report_file} {
+    set block [ord::get_db_block]
+    set file [open $report_file w]
+    estimate_parasitics -placement
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+        set sinks {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set pin [sta::find_pin [$iterm getName]]
+            if {$pin eq "NULL" || $pin eq ""} { error "clock split: no timing pin [$iterm getName]" }
+            set slew [get_property $pin slew_max_rise]
+            if {![string is double -strict $slew]} { error "clock split: no slew at [$iterm getName]" }
+            if {$slew > $worst} { set worst $slew }
+            lappend sinks $iterm
+        }
+        if {$worst > $limit && [llength $sinks] >= 2} {
+            lappend candidates [list $net $driver_inst $sinks $worst]
+        }
+    }
+    foreach candidate $candidates {
+        lassign $candidate net driver_inst sinks worst
+        lassign [$driver_inst getLocation] dx dy
+        set ranked {}
+        foreach iterm $sinks {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+        }
+        set ranked [lsort -integer -index 0 $ranked]
+        set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+        set sx 0
+        set sy 0
+        foreach entry $far {
+            set sx [expr {$sx + [lindex $entry 2]}]
+            set sy [expr {$sy + [lindex $entry 3]}]
+        }
+        set master [$driver_inst getMaster]
+        set copy [odb::dbInst_create $block $master [$driver_inst getName]_split]
+        set copy_net [odb::dbNet_create $block [$net getName]_split]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach entry $far {
+            set iterm [lindex $entry 1]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+        $copy setPlacementStatus PLACED
+        puts $file [format "%s: %d sinks, worst slew %.1f ps at SS; %d moved behind %s" \
+            [$net getName] [llength $sinks] $worst [llength $far] [$copy getName]]
+    }
+    puts $file "[llength $candidates] clock nets split, limit $limit ps at SS"
+    close $file
+    detailed_placement
+    estimate_parasitics -placement
+    return [llength $candidates]
+}
