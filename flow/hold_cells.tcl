@@ -53,8 +53,8 @@ proc hold_chain_cost {chain} {
 # end and whose setup slack carries the delay cells. Run r20 put whole chains at the banks' write
 # data, where the pool entries' short paths meet the retire pick's long ones, and missed setup by
 # 85.4 ps; the entry's own branch into the write-data select had over 700 ps of setup slack.
-proc hold_branch_pin {path_end cost} {
-    foreach path_pin [[$path_end path] pins] {
+proc hold_branch_pin {pins cost} {
+    foreach path_pin $pins {
         if {[$path_pin is_top_level_port]} { return "" }
         if {[[sta::sta_to_db_pin $path_pin] isClocked]} { return "" }
         if {[get_property $path_pin direction] ne "input"} continue
@@ -70,13 +70,20 @@ proc hold_branch_pin {path_end cost} {
 proc hold_fixes {pin slacks margin} {
     set fixes [dict create]
     dict for {scene worst} $slacks {
+        # the paths are read out before any pin is queried: a slack query frees them (run r22
+        # stopped with signal 11 in sta::Path::minMax)
+        set found {}
         foreach path_end [find_timing_paths -path_delay min -to $pin -scenes $scene -unique_paths_to_endpoint \
                 -group_path_count $::hold_paths_per_endpoint -endpoint_path_count $::hold_paths_per_endpoint \
                 -slack_max $margin] {
-            set need [expr {$margin - [sta::time_sta_ui [$path_end slack]]}]
+            lappend found [list [sta::time_sta_ui [$path_end slack]] [[$path_end path] pins]]
+        }
+        foreach entry $found {
+            lassign $entry slack pins
+            set need [expr {$margin - $slack}]
             if {$scene eq "slow"} { set need [expr {$need * $::hold_slow_ratio}] }
             if {$need <= 0} continue
-            set branch [hold_branch_pin $path_end [hold_chain_cost [hold_chain $need]]]
+            set branch [hold_branch_pin $pins [hold_chain_cost [hold_chain $need]]]
             set key [expr {$branch eq "" ? "" : [get_full_name $branch]}]
             if {![dict exists $fixes $key] || [lindex [dict get $fixes $key] 1] < $need} {
                 dict set fixes $key [list $branch $need]
