@@ -228,10 +228,56 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - 28,672, 58% at global route; 1,555,324 um of global route
      - synthesis 465, floorplan 29, scan 7, grid 240, global placement 2,201, placement 701, tree 900, hold 1,121, shift 709, global route 2,575
 
+   * - r20
+     - r19's shift-hold database (RTL of fc22f87), flow 914b455 (hold pass at global route, chains at the endpoints); 10 threads
+     - detailed route, stopped at 20% of iteration 1
+     - +0.04 at global route after setup repair; -85.4 after the hold pass
+     - -2.73 at global route after the hold pass
+     - -15.0 at FF at global route, with 891 delay cells
+     - 0
+     - 50,375 after iteration 0
+     - 1,272,724 um routed after iteration 0
+     - global route 2,400; pin access 693, track assignment 75, iteration 0 8,400 (10 threads)
+
+   * - r21
+     - r19's shift-hold database, flow c35d128 (hold chains on the branch with setup room, two passes); 4 threads
+     - global route
+     - 0.0 at global route after the hold passes
+     - 0
+     - -44.7 at FF at global route, with 1,029 delay cells on 314 branches
+     - 0
+     - not routed
+     - 1,555,324 um of global route
+     - global route 3,300
+
+   * - r22
+     - r19's shift-hold database, flow a18922a (16 paths per endpoint, three passes); 10 threads
+     - global route, crashed in the hold pass (exit status 139 after 2,814 s)
+     - not measured
+     -
+     -
+     -
+     - not routed
+     -
+     - not recorded
+
+   * - r23
+     - clean build of df6d693 (RTL unchanged since fc22f87), on a new build machine; 8 threads, route at 10
+     - global route; detailed route started
+     - -0.9 at placement; +0.1 after the tree; -48.0 after the hold stage; -17.2 at global route after repair and the hold passes
+     - -0.001 at placement; -1.36 after the hold stage; -0.16 at global route
+     - +0.6 after the hold stage, with 5,421 delay cells; +1.6 at global route (worst of SS and FF)
+     - 0
+     - see the record
+     - 28,773, 59% at global route; 1,555,339 um of global route
+     - synthesis 145, floorplan 10, scan 3, grid 89, global placement 824, placement 280, tree 254, hold 369, shift 188, global route 1,534 (new machine)
+
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
 `r08 <r08_frozen_placement.rst>`__, `r09 <r09_route_attempt.rst>`__,
 `r10 <r10_post_freeze_placement.rst>`__, `r11 <r11_scan_leaf_order.rst>`__, `r12 <r12_first_detailed_route.rst>`__,
 `r13 <r13_registered_masks_placement.rst>`__, `r14 <r14_reordered_chains_to_global_route.rst>`__,
 `r15 <r15_first_routed_block.rst>`__, `r16 <r16_clock_tree_skew.rst>`__, `r17 <r17_new_tree_to_global_route.rst>`__,
-`r18 <r18_grid_pins_placement.rst>`__, `r19 <r19_registered_updates_to_global_route.rst>`__.
+`r18 <r18_grid_pins_placement.rst>`__, `r19 <r19_registered_updates_to_global_route.rst>`__,
+`r20 <r20_hold_at_global_route.rst>`__, `r21 <r21_hold_branches.rst>`__, `r22 <r22_hold_paths_crash.rst>`__,
+`r23 <r23_clean_build_to_global_route.rst>`__.
