@@ -19,7 +19,10 @@ routing check, as listed in `signoff/pending`.
 Run r18 changed the power grid, the pins, the macro floorplan, placement and the tree from the
 causes that r15's reports gave, and meets setup at global route (+0.1 ps at SS after repair,
 against -314.5 ps in r17) with 19% less wire, no overflow and hold at -36.2 ps at FF
-(`runs/r18_grid_pins_placement.rst`). Its detailed route and the sign-off run on it are still to come.
+(`runs/r18_grid_pins_placement.rst`). Run r23, a clean build of commit df6d693 (RTL of fc22f87),
+reads -17.2 ps of setup at SS and +1.6 ps of hold at global route, with no overflow
+(`runs/r23_clean_build_to_global_route.rst`). No run since r15 has finished its detailed route, so
+none has been timed or checked by the sign-off command.
 
 ## Targets and results
 
@@ -69,24 +72,32 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   peaked at 42.7 GB and left 49,311 violations (r15: 68,577). The 10.8 um M5 pitch took the
   markers on M3 to M5 down by 38 to 66%, but the M2 end-of-line and spacing markers (about
   18,000) did not move: they lie evenly over the cells and belong to the first pass's pin access.
-  A second run of the router on the routed database started over at iteration 0, more slowly
-  than the first pass, and reported pins without access points, so the later passes need one
-  uncapped run. They have not been run on any database yet, and DRC, LVS and the routing check
-  stay open (`runs/r18_grid_pins_placement.rst`).
-- Setup. Run r18 meets the period at global route after repair (+0.1 ps at SS), and run r19 with
-  the registered has-next updates meets every functional path there, but its core reset tree
-  misses by 102.9 ps: the reset register is clocked 154 ps after the flops it feeds and its tree
-  takes 850 ps (`runs/r19_registered_updates_to_global_route.rst`). On r18's first-pass routing
-  the flow's timing report with extracted parasitics reads -49.7 ps of setup and -33.5 ps of hold
-  at SS. Neither run has been timed by the sign-off command. The placement estimate and the global route agree
-  within 16.4 ps in r18 and 66 ps in r19 before repair.
-- Hold misses at FF on global-route parasitics by 36.2 ps (r18) and 54.8 ps (r19), at the bank
-  macros' write data. The ECO stage (`flow/eco.tcl`, `make eco`: setup, slew and capacitance at SS,
-  then hold at FF, each in a session of its own on extracted parasitics, with an incremental
-  route) is written but has not run yet.
-- Clocks. The port flops of each edge now have a subtree of their own, and on r19's tree the 513
-  port flops lie within 39.7 ps of their mean at placement parasitics (limit 62.5 ps). Clock slew
-  at TT (106.7 ps on 117 pins in r15, against 60 ps) has not been worked on.
+  A second run of the router on the routed database starts over at iteration 0, more slowly
+  than the first pass, and reports pins without access points, so the later passes need one
+  uncapped run. Run r20's uncapped route on the earlier build machine took 2 h 20 min for
+  iteration 0 (50,375 violations, M2 end-of-line keep-out 19,986) and was at 20% of iteration 1
+  after 35 min, at 43 to 45 GB: at that rate the route does not end inside a session, and it was
+  stopped (`runs/r20_hold_at_global_route.rst`). Run r23's route on the present build machine
+  took 4 min 17 s for pin access against r20's 11 min 33 s; its progress is in its record. DRC,
+  LVS and the routing check stay open.
+- Setup. Run r23 reads -17.2 ps at SS at global route after setup repair and the hold passes
+  (TNS -0.16 ns), from `u_retpath.picked` into the write data of `banks[0].u_bank.u_low`. Its
+  placement estimate and global route agree within 59.3 ps before repair (r18: 16.4 ps). The
+  core reset tree that missed by 102.9 ps in r19 meets the period since the don't-use list is set
+  again after each SLVT release (r20). No routed database has been timed since r15.
+- Hold. The hold pass at global route puts delay cells on the pin of each failing path nearest
+  its end that has the setup room, for up to 16 failing paths into one endpoint in each of three
+  passes. At the banks' write data, chains at the endpoint cost 85.4 ps of setup (r20) and one
+  path an endpoint a pass left -44.7 ps at FF (r21); r23 meets hold at +1.6 ps (worst of SS and
+  FF, global-route parasitics) with 1,530 delay cells in the three passes. The ECO stage
+  (`flow/eco.tcl`, `make eco`: setup, slew and capacitance at SS, then hold at FF, each in a session
+  of its own on extracted parasitics, with an incremental route) is written but has not run yet.
+- Clocks. The port flops of each edge have a subtree of their own, and on r23's tree the 513
+  port flops lie within 39.7 ps of their mean at placement parasitics (limit 62.5 ps). On r19's
+  global route the clock pins' slew at TT reached 92.5 ps on 25 pins of two south-edge port
+  nets, each a BUFx12f driving 12 to 15 spread flops (`make clock-reports`, against the 60 ps
+  limit). `flow/clock_split.tcl`, which splits such nets behind a copy of their driver, is written
+  but not yet part of the tree stage and has not been run.
 - The walker's pick loop (link register file read, W4 terms, landed lookup and arbiter) and the
   allocator's `free_odd` and `free_even` loop keep their one-cycle paths. They meet at global route
   in r18 and r19 within 2 ps.
@@ -141,6 +152,7 @@ ASAP7 platform under `$FLOW_HOME`. The Murphi models need Debian's `rumur` packa
 | `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | clock tree with the hold stages, global route, detailed route, repair on extracted parasitics with an incremental route (SS, then FF), fill with netlist, DEF and SPEF, and the GDS |
 | `make views`, `make handoff` | Liberty at SS and FF, the SDC of each mode, LEF abstract and pin order, and the whole hand-off set (GDS, LEF, pin order, Liberty, netlist, SPEF, SDCs) in `build/dci/handoff` |
 | `make own-checks` | the project's checks of the routed block: shift simulation, M7 reservation on the layout and on the abstract, SLVT share and clock tree, four-state simulation, no 256x128 view, each with its failing case |
+| `make clock-reports` | clock arrival by part of the tree at SS and FF and clock-pin slew at TT, on the global route's estimates or, with `CLOCK_DB` and `CLOCK_PARASITICS=spef:FILE`, on another database (outside CI) |
 | `make cells-by-unit` | the specification's table of cells and flops by unit, from a synthesis that keeps the units |
 | `make signoff` | the block from a clean checkout to the hand-off set, the project's own checks of the routed block and the full sign-off run |
 | `make model` | the two Murphi models (outside CI) |
