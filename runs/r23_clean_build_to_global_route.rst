@@ -60,3 +60,41 @@ At global route the worst setup path runs from ``u_retpath.picked[53]`` to the w
 starting the detailed route: setup within 25 ps of the period and no overflow.
 ``r23_congestion.png`` is the global router's congestion picture and ``r23_place.png`` the
 placement.
+
+Detailed route
+--------------
+
+``make route`` (uncapped, 10 threads) started on the global-route database at 14:18 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r20 (earlier build machine, 10 threads)
+     - r23 (present build machine, 10 threads)
+   * - pin access
+     - 11 min 33 s
+     - 4 min 17 s
+   * - track assignment
+     - 1 min 15 s
+     - 29 s
+   * - iteration 0
+     - 2 h 20 min, 50,375 violations
+     - 50 min 22 s (8 h 5 min of CPU time), 50,806 violations
+   * - iteration 0, M2 by rule
+     - end-of-line keep-out 19,986, recheck 5,775, short 3,759, end of line 3,439, spacing 1,368
+     - end-of-line keep-out 20,094, recheck 5,933, short 3,589, end of line 3,528, spacing 1,368
+   * - iteration 0, M3 and cuts
+     - M3 recheck 3,801, spacing 2,283, end-of-line keep-out 1,459; V3 cut spacing 604
+     - M3 recheck 3,940, spacing 2,256, end-of-line keep-out 1,350, short 702; V3 cut spacing 592, V4 425
+   * - wire and vias after iteration 0
+     - 1,272,724 um, 1,788,531 vias
+     - 1,273,243 um, 1,791,460 vias
+   * - memory
+     - 43.4 GB
+     - peak 46.1 GB of 47 GB, no swap taken
+
+Iteration 0 leaves the same violations as r20 by layer and rule, so the shorter time is the
+machine's. The memory peak leaves about 1 GB free at 10 threads, so the route keeps its thread
+count. The route was still in iteration 1 when this session's runs were stopped, and the rest of
+its passes, the ECO stage and the sign-off checks have not run on r23.

@@ -263,14 +263,14 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
 
    * - r23
      - clean build of df6d693 (RTL unchanged since fc22f87), on a new build machine; 8 threads, route at 10
-     - global route; detailed route started
+     - detailed route, stopped in iteration 1
      - -0.9 at placement; +0.1 after the tree; -48.0 after the hold stage; -17.2 at global route after repair and the hold passes
      - -0.001 at placement; -1.36 after the hold stage; -0.16 at global route
      - +0.6 after the hold stage, with 5,421 delay cells; +1.6 at global route (worst of SS and FF)
      - 0
-     - see the record
+     - 50,806 after iteration 0
      - 28,773, 59% at global route; 1,555,339 um of global route
-     - synthesis 145, floorplan 10, scan 3, grid 89, global placement 824, placement 280, tree 254, hold 369, shift 188, global route 1,534 (new machine)
+     - synthesis 145, floorplan 10, scan 3, grid 89, global placement 824, placement 280, tree 254, hold 369, shift 188, global route 1,534; pin access 257, track assignment 29, iteration 0 3,022 (10 threads; new machine)
 
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,

@@ -77,8 +77,11 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   uncapped run. Run r20's uncapped route on the earlier build machine took 2 h 20 min for
   iteration 0 (50,375 violations, M2 end-of-line keep-out 19,986) and was at 20% of iteration 1
   after 35 min, at 43 to 45 GB: at that rate the route does not end inside a session, and it was
-  stopped (`runs/r20_hold_at_global_route.rst`). Run r23's route on the present build machine
-  took 4 min 17 s for pin access against r20's 11 min 33 s; its progress is in its record. DRC,
+  stopped (`runs/r20_hold_at_global_route.rst`). On the present build machine run r23's route took
+  4 min 17 s for pin access and 50 min 22 s for iteration 0 (50,806 violations, the same by layer
+  and rule as r20's), peaking at 46.1 GB of 47 GB at 10 threads; it was stopped in iteration 1
+  (`runs/r23_clean_build_to_global_route.rst`). Whether the later passes end inside a session
+  on this machine is not yet known. DRC,
   LVS and the routing check stay open.
 - Setup. Run r23 reads -17.2 ps at SS at global route after setup repair and the hold passes
   (TNS -0.16 ns), from `u_retpath.picked` into the write data of `banks[0].u_bank.u_low`. Its
