@@ -6,6 +6,8 @@ SDC     ?= constraints/dci_func.sdc
 THREADS ?= 8
 # detailed route alone takes most of the machine: the other stages run beside it at THREADS
 ROUTE_THREADS ?= 10
+# passes of the detailed route; empty for the settings' 64, a small number for a trial route that is only timed
+ROUTE_END_ITER ?=
 LOGS    := $(BUILD)/logs
 SIGNOFF := build/signoff
 # CI checks the floorplan, scan and constraints on a plain global placement, without the pin
@@ -93,7 +95,7 @@ $(BUILD)/6_1_grt.odb: $(BUILD)/5_3_shift.odb flow/grt.tcl $(CONSTRAINTS) $(SETTI
 	$(call stage,6_1_grt,INPUT=$< $(OPENROAD) flow/grt.tcl)
 
 $(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb flow/route.tcl $(SETTINGS)
-	$(call stage,6_2_route,INPUT=$< openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl)
+	$(call stage,6_2_route,INPUT=$< ROUTE_END_ITER=$(ROUTE_END_ITER) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl)
 
 # repair on the extracted parasitics of the routed block, one corner a session, with an incremental route
 $(BUILD)/6_3_eco_setup.odb: $(BUILD)/6_2_route.odb flow/eco.tcl $(CONSTRAINTS) $(SETTINGS)
