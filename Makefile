@@ -6,7 +6,7 @@ SDC     ?= constraints/dci_func.sdc
 THREADS ?= 8
 # detailed route alone takes most of the machine: the other stages run beside it at THREADS
 ROUTE_THREADS ?= 10
-# passes of the detailed route; empty for the settings' 64, a small number for a trial route that is only timed
+# last detailed-route pass, counted from 0: empty for the settings' 64, 0 for a one-pass trial route that is only timed
 ROUTE_END_ITER ?=
 LOGS    := $(BUILD)/logs
 SIGNOFF := build/signoff

@@ -128,7 +128,8 @@ set routing_adjustments {M2 0.40 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 # detailed route: the last pass, counted from 0. Run r12's first pass took 2 h 42 min at 12 threads and
 # r18's 2 h 15 min at 10; a second detailed_route on a routed database starts over at pass 0 (r18), so
 # the route runs uncapped in one session: 64 passes at most, ending early once no violation is left.
-# ROUTE_END_ITER caps a trial route whose wires are only timed (run r24).
+# ROUTE_END_ITER sets that last pass for a trial route whose wires are only timed (0 for one pass;
+# run r24 gave 1 and routed two).
 set route_end_iter 64
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
     set route_end_iter $::env(ROUTE_END_ITER)

@@ -271,6 +271,16 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - 50,806 after iteration 0
      - 28,773, 59% at global route; 1,555,339 um of global route
      - synthesis 145, floorplan 10, scan 3, grid 89, global placement 824, placement 280, tree 254, hold 369, shift 188, global route 1,534; pin access 257, track assignment 29, iteration 0 3,022 (10 threads; new machine)
+   * - r24
+     - clean build of 2a5525f (flow of df6d693, RTL of fc22f87) to global route, route with 9138150's cap; slower build machine; 8 threads, route at 12 with ``ROUTE_END_ITER=1``
+     - detailed route, two passes
+     - -17.2 at global route after repair and the hold passes (as r23)
+     - -0.16 at global route
+     - +1.6 at global route (worst of SS and FF)
+     - 0
+     - 50,791 after iteration 0
+     - as r23; 1,273,252 um after iteration 0
+     - synthesis 311, floorplan 18, scan 4, grid 162, global placement 2,294, placement 549, tree 846, hold 923, shift 458, global route 3,218; pin access 464, track assignment 58, iteration 0 4,857 (12 threads)
 
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
@@ -280,4 +290,4 @@ Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `
 `r15 <r15_first_routed_block.rst>`__, `r16 <r16_clock_tree_skew.rst>`__, `r17 <r17_new_tree_to_global_route.rst>`__,
 `r18 <r18_grid_pins_placement.rst>`__, `r19 <r19_registered_updates_to_global_route.rst>`__,
 `r20 <r20_hold_at_global_route.rst>`__, `r21 <r21_hold_branches.rst>`__, `r22 <r22_hold_paths_crash.rst>`__,
-`r23 <r23_clean_build_to_global_route.rst>`__.
+`r23 <r23_clean_build_to_global_route.rst>`__, `r24 <r24_two_pass_route.rst>`__.

@@ -1,0 +1,83 @@
+r24: clean build, capped detailed route, timing on the routed wires
+===================================================================
+
+This run built the block from an empty build folder with commit 2a5525f (flow unchanged since
+df6d693, RTL since fc22f87) through ``make grt`` at 8 threads, on a build machine of the same kind
+(15 cores, 47 GB, a 24 GB swap file) whose stage times lie near those of the machine of r20, not
+of r23. Since the uncapped route had no chance of ending inside the session at that speed, the
+route was run by hand with the flow of commit 9138150, which adds only that setting, with
+``ROUTE_END_ITER=1`` at 12 threads, to give a database whose wires
+can be timed. ``route_end_iter`` names the last pass counted from 0, as r12 had found, so the
+route ran two passes where one was meant.
+
+Build to global route
+---------------------
+
+Every figure through global route equals r23's, so the flow is repeatable at 8 threads across
+machines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS unless stated)
+     - r23 (flow df6d693)
+     - r24 (flow 2a5525f)
+   * - placement estimate against global route, before repair
+     - -58.5 against -117.8 ps
+     - -58.5 against -117.8 ps
+   * - global route, after setup repair and the hold passes
+     - -17.2 ps, TNS -0.16 ns; hold +1.6 ps
+     - -17.2 ps, TNS -0.16 ns (161.1 ps); hold +1.6 ps
+   * - stage times (s)
+     - synthesis 145, floorplan 10, scan 3, grid 89, global placement 824, placement 280, tree
+       254, hold 369, shift 188, global route 1,534
+     - synthesis 311, floorplan 18, scan 4, grid 162, global placement 2,294, placement 549,
+       tree 846, hold 923, shift 458, global route 3,218
+
+Detailed route
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r23 (10 threads)
+     - r24 (12 threads)
+   * - pin access
+     - 4 min 17 s
+     - 7 min 44 s (1 h 32 min of CPU time)
+   * - track assignment
+     - 29 s
+     - 58 s
+   * - iteration 0
+     - 50 min 22 s, 50,806 violations
+     - 1 h 20 min 57 s (15 h 19 min of CPU time), 50,791 violations
+   * - peak memory in iteration 0
+     - 46.1 GB
+     - 47.3 GB, no swap taken
+   * - iteration 1
+     - stopped at 10% after 7 min 22 s
+     - 10% after 11 min 32 s
+
+Iteration 0 by rule, with r23's mix::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0      0    594      0    427      0     71      0
+    EOL                  0      0   3533      0    368      0    291      0     16      0      1
+    Metal Spacing      704      0   1363      0   2251      0   1002      0    179      0     36
+    Recheck             22      0   5934      0   3939      0   1251      0    259      0     35
+    Short                0      1   3589    103    702     33    816     58    255     15    132
+    eolKeepOut           0      0  20088      0   1344      0   1254      0     96      0     24
+
+After iteration 0 the wires are 1,273,252 um long (M2 258,312, M3 401,942, M4 330,529, M5 131,509,
+M6 148,534, M7 2,423 um) with 1,791,455 vias, of which 1,002,349 are M2-to-M3 vias. Nearly every
+net climbs from its M1 pin through a short M2 landing to M3, so M2 holds about one landing for
+each pin and few wires of its own; the end-of-line keep-out markers on M2 (20,088, 40% of the
+total) sit at those landings.
+
+The global route already puts the demand low: its final report gives M2 59.77%, M3 51.85%, M4
+45.68%, M5 17.63%, M6 28.27% and M7 0.53% of their capacity, with no overflow. Nothing makes the
+global router lift a net while the lower layers have room, so the adjustments of M2 and M3
+(0.40 and 0.35) leave the two layers where the router's markers are densest at over half their
+tracks, and M5 to M7 nearly empty. Larger adjustments on M2 and M3 are the next change to judge
+at global route (layer usage, overflow, setup) and then by the first pass's markers on M2.

@@ -21,8 +21,10 @@ causes that r15's reports gave, and meets setup at global route (+0.1 ps at SS a
 against -314.5 ps in r17) with 19% less wire, no overflow and hold at -36.2 ps at FF
 (`runs/r18_grid_pins_placement.rst`). Run r23, a clean build of commit df6d693 (RTL of fc22f87),
 reads -17.2 ps of setup at SS and +1.6 ps of hold at global route, with no overflow
-(`runs/r23_clean_build_to_global_route.rst`). No run since r15 has finished its detailed route, so
-none has been timed or checked by the sign-off command.
+(`runs/r23_clean_build_to_global_route.rst`). Run r24 repeated r23's build on a slower build
+machine with the same figures through global route, and ran a detailed route capped at two passes
+so that its wires can be timed (`runs/r24_two_pass_route.rst`). No run since r15 has finished its
+detailed route, so none has been checked by the sign-off command.
 
 ## Targets and results
 
@@ -80,9 +82,14 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   stopped (`runs/r20_hold_at_global_route.rst`). On the present build machine run r23's route took
   4 min 17 s for pin access and 50 min 22 s for iteration 0 (50,806 violations, the same by layer
   and rule as r20's), peaking at 46.1 GB of 47 GB at 10 threads; it was stopped in iteration 1
-  (`runs/r23_clean_build_to_global_route.rst`). Whether the later passes end inside a session
-  on this machine is not yet known. DRC,
-  LVS and the routing check stay open.
+  (`runs/r23_clean_build_to_global_route.rst`). Run r24, on a build machine as slow as r20's,
+  took 2 h 26 min to reach global route and 1 h 21 min at 12 threads for iteration
+  0 (50,791 violations, peak 47.3 GB), so an uncapped route cannot end in the same session as the
+  build there. The global route leaves M5 to M7 nearly empty (17.6%, 28.3% and 0.5% of their
+  capacity) while M2 and M3 carry 59.8% and 51.9%, and the router's first pass puts 40% of its
+  markers at the M2 landings of the M1 pins. Larger global-route adjustments on M2 and M3 are
+  the next change to judge (`runs/r24_two_pass_route.rst`). DRC, LVS and the routing check stay
+  open.
 - Setup. Run r23 reads -17.2 ps at SS at global route after setup repair and the hold passes
   (TNS -0.16 ns), from `u_retpath.picked` into the write data of `banks[0].u_bank.u_low`. Its
   placement estimate and global route agree within 59.3 ps before repair (r18: 16.4 ps). The
