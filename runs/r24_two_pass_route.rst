@@ -81,3 +81,12 @@ global router lift a net while the lower layers have room, so the adjustments of
 (0.40 and 0.35) leave the two layers where the router's markers are densest at over half their
 tracks, and M5 to M7 nearly empty. Larger adjustments on M2 and M3 are the next change to judge
 at global route (layer usage, overflow, setup) and then by the first pass's markers on M2.
+
+Clock slew on the tree database
+-------------------------------
+
+``split_clock_nets`` of ``flow/clock_split.tcl`` was run on a copy of r24's ``5_1_cts.odb`` with
+placement estimates, once with the typical Liberty and once with the slow, at a limit of 60 ps.
+The worst clock-pin slew is 39.3 ps at TT and 59.8 ps at SS, and no net was split. r19's 92.5 ps at
+TT was read on global-route parasitics, so the long clock wires appear only once the clock nets are
+routed, and the split is for the ECO stage on extracted parasitics.

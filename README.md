@@ -106,8 +106,10 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   port flops lie within 39.7 ps of their mean at placement parasitics (limit 62.5 ps). On r19's
   global route the clock pins' slew at TT reached 92.5 ps on 25 pins of two south-edge port
   nets, each a BUFx12f driving 12 to 15 spread flops (`make clock-reports`, against the 60 ps
-  limit). `flow/clock_split.tcl`, which splits such nets behind a copy of their driver, is written
-  but not yet part of the tree stage and has not been run.
+  limit). `flow/clock_split.tcl`, which splits such nets behind a copy of their driver, was run on
+  r24's tree database: on placement estimates the worst clock-pin slew is 39.3 ps at TT and 59.8
+  ps at SS, so it split nothing. The misses come with the routed clock wires, so the split belongs
+  in the ECO stage on extracted parasitics, where it has not run yet.
 - The walker's pick loop (link register file read, W4 terms, landed lookup and arbiter) and the
   allocator's `free_odd` and `free_even` loop keep their one-cycle paths. They meet at global route
   in r18 and r19 within 2 ps.
