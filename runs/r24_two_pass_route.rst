@@ -57,7 +57,11 @@ Detailed route
      - 47.3 GB, no swap taken
    * - iteration 1
      - stopped at 10% after 7 min 22 s
-     - 10% after 11 min 32 s
+     - 2 h 19 min 35 s (26 h 26 min of CPU time), 9,428 violations, peak 47.8 GB with up to
+       6.6 GB of swap
+   * - whole stage
+     - not finished
+     - 3 h 50 min 43 s (13,843 s), wires 1,269,362 um
 
 Iteration 0 by rule, with r23's mix::
 
@@ -81,6 +85,17 @@ global router lift a net while the lower layers have room, so the adjustments of
 (0.40 and 0.35) leave the two layers where the router's markers are densest at over half their
 tracks, and M5 to M7 nearly empty. Larger adjustments on M2 and M3 are the next change to judge
 at global route (layer usage, overflow, setup) and then by the first pass's markers on M2.
+
+After iteration 1 the markers fall to 9,428, M2 keeping two thirds of them (6,415, of which
+4,221 are end-of-line keep-outs and 955 end-of-line spacing), then M3 (1,758) and M4 (688). The
+violation map (``r24_violation_map.png``, 2 um tiles, from ``scripts/drc_map``) no longer shows
+the even spread of the first pass: the markers gather in the band between the north pins and the
+macro row, where the return registers and the write-queue pool sit, at the west end of the macro
+row and in a patch of the lower middle. ``r24_routed.png`` is the routed block after fill. The
+finish stage, run by hand on the route database (no ECO stage), wrote the database, netlist, DEF
+and SPEF and then stopped in ``save_image``, because the by-hand run lacked the Makefile's
+``QT_QPA_PLATFORM=offscreen``; the picture was written again with it set. The block has 149,449
+cells after fill is taken out, 324 of them SLVT (0.2%).
 
 Clock slew on the tree database
 -------------------------------

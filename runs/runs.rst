@@ -278,9 +278,9 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - -0.16 at global route
      - +1.6 at global route (worst of SS and FF)
      - 0
-     - 50,791 after iteration 0
-     - as r23; 1,273,252 um after iteration 0
-     - synthesis 311, floorplan 18, scan 4, grid 162, global placement 2,294, placement 549, tree 846, hold 923, shift 458, global route 3,218; pin access 464, track assignment 58, iteration 0 4,857 (12 threads)
+     - 50,791 after iteration 0, 9,428 after iteration 1
+     - as r23; 1,269,362 um of routed wire
+     - synthesis 311, floorplan 18, scan 4, grid 162, global placement 2,294, placement 549, tree 846, hold 923, shift 458, global route 3,218; pin access 464, track assignment 58, iteration 0 4,857, iteration 1 8,375, stage 13,843 (12 threads)
 
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,

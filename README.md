@@ -84,8 +84,9 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   and rule as r20's), peaking at 46.1 GB of 47 GB at 10 threads; it was stopped in iteration 1
   (`runs/r23_clean_build_to_global_route.rst`). Run r24, on a build machine as slow as r20's,
   took 2 h 26 min to reach global route and 1 h 21 min at 12 threads for iteration
-  0 (50,791 violations, peak 47.3 GB), so an uncapped route cannot end in the same session as the
-  build there. The global route leaves M5 to M7 nearly empty (17.6%, 28.3% and 0.5% of their
+  0 (50,791 violations, peak 47.3 GB) and 2 h 20 min for iteration 1 (9,428 violations, up to
+  6.6 GB of swap), so an uncapped route cannot end in the same session as the build there. After
+  iteration 1 the markers gather in the band between the north pins and the macro row. The global route leaves M5 to M7 nearly empty (17.6%, 28.3% and 0.5% of their
   capacity) while M2 and M3 carry 59.8% and 51.9%, and the router's first pass puts 40% of its
   markers at the M2 landings of the M1 pins. Larger global-route adjustments on M2 and M3 are
   the next change to judge (`runs/r24_two_pass_route.rst`). DRC, LVS and the routing check stay
