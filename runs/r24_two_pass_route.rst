@@ -97,6 +97,48 @@ and SPEF and then stopped in ``save_image``, because the by-hand run lacked the 
 ``QT_QPA_PLATFORM=offscreen``; the picture was written again with it set. The block has 149,449
 cells after fill is taken out, 324 of them SLVT (0.2%).
 
+Sign-off timing on the routed wires
+-----------------------------------
+
+``signoff run signoff/dci.toml -D stage=6_2_route --only slack,clocks,electrical -j 8 --out
+build/signoff/r24_timing`` judged the route database directly (the ECO stage has not run, and
+fill does not change timing), with its own extraction, in both modes at SS, TT and FF. It is no
+sign-off, and DRC, LVS and the routing check did not run. Its lines::
+
+    OPEN  slack        33 of 36 items passed, 1030 s
+          fail setup/func/SS: -0.052727 ns (at least 0), bank_write_address[24]$_DFF_P_/QN to
+               u_walker.retired_awaited[3]$_DFF_P_/D; 95 of 47677 endpoints miss, by 1.781 ns in all
+          fail hold/func/FF: -0.01576 ns (at least 0), u_retpath.entry_value[87]$_DFF_P_/QN to
+               banks[2].u_bank.u_high.u_macro/wd_in[23]; 13 of 47672 endpoints miss, by 0.03177 ns in all
+    OPEN  electrical   9 of 13 items passed, 1024 s
+          fail slew/func/SS: 108 pins over; worst hold_cell29154/A 0.3673 ns (at most 0.32)
+          fail slew/func/TT: 1 pins over; worst hold_cell29154/A 0.3303 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r15 (one pass, sign-off run)
+     - r24 (two passes, no ECO)
+   * - setup at SS, func
+     - -421.7 ps, 2,440 endpoints, TNS -253.6 ns
+     - -52.7 ps, 95 endpoints, TNS -1.78 ns
+   * - hold at FF
+     - -53.3 ps, 228 endpoints
+     - -15.8 ps, 13 endpoints, in both modes; SS and TT met
+   * - slew over 320 ps
+     - 2,191 pins at SS, 23 at TT, 11 at FF
+     - 108 pins at SS, 1 at TT
+
+The global route read -17.2 ps, so the worst slack fell by 35.5 ps on the routed wires, at
+another endpoint. The worst path starts at
+``bank_write_address[24]``, whose SDFHx1 drives 17 fF with a 223 ps slew, and reaches the walker's
+``retired_awaited`` bits through a BUFx2 with a fan-out of 24 and a chain of ten AO21 cells. Both
+the slow edge and the fan-out are what the ECO stage's ``repair_design`` and ``repair_timing`` on
+extracted parasitics are for. The hold misses are the pool entries into the bank macros' write
+data, as in r15, 15.8 ps short at FF. The figures through the macros rest on their typical-only
+views and are estimates.
+
 Clock slew on the tree database
 -------------------------------
 

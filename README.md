@@ -11,7 +11,8 @@ at a pace set by the consumer's occupancy events. It is one flat hardened block,
 The block is not signed off. The RTL of commit e2c5088 was frozen with a core of 261.36 x 187.92 um
 (die 263.52 x 190.08 um), fixed from its synthesized area at 52% utilization and 1.4:1. Since then
 the RTL has changed only for reasons given by run reports, and the outline has stayed fixed. The
-table below comes from run r15, the last full sign-off run: one detailed-route pass (68,577 router
+setup, hold and slew rows of the table below come from run r24's sign-off timing of its
+two-pass route, the rest from run r15, the last full sign-off run: one detailed-route pass (68,577 router
 violations), fill, GDS, SPEF, the hand-off views and `signoff run` in both modes, which fails on
 setup (-421.7 ps at SS), hold (-53.3 ps at FF), slew, clock port skew, DRC, LVS shorts and the
 routing check, as listed in `signoff/pending`.
@@ -45,11 +46,11 @@ so those figures are estimates.
 | mutants caught | 85% of all, 70% of control | 27 of 30, 19 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 100% lines (849 of 849), 99.67% branches (299 of 300) | signoff `coverage` |
 | standard cells at synthesis | first estimate about 49,000; corrected plan 130,000 | 128,564 (121,843 logic cells), 22,570 flops | r19 synthesis (RTL of fc22f87); r13: 128,445 |
-| setup at SS, functional mode | WNS 0 | -421.7 ps, TNS -253.6 ns, 2,440 endpoints, on routed parasitics after one detailed-route pass (shift mode meets setup); -24.2 ps, one endpoint, at placement (r13) | r15 sign-off run |
-| hold at SS and FF, propagated clocks | 0 | -53.3 ps at FF (228 endpoints), -21.2 ps at TT, -20.0 ps at SS, on routed parasitics; -1.4 ps at FF after the hold stage (r14) | r15 sign-off run |
+| setup at SS, functional mode | WNS 0 | -52.7 ps, TNS -1.78 ns, 95 endpoints, on routed parasitics after two detailed-route passes without the ECO stage (shift mode meets setup); r15: -421.7 ps | r24 `signoff run --only slack,clocks,electrical` |
+| hold at SS and FF, propagated clocks | 0 | -15.8 ps at FF in both modes (13 endpoints, pool entries into the bank macros' write data), met at SS and TT, on routed parasitics without the ECO stage; r15: -53.3 ps | r24 `signoff run --only slack,clocks,electrical` |
 | utilization | 52% at the floorplan | 50.9% from the synthesized area (r10), 59.2% after routing | r15 `make check-physical` |
 | SLVT share | at most 28% of cells | 1.34% (2,019 of 150,294 cells) | r15 `make check-physical` |
-| slew and capacitance | the cells' Liberty limits | 2,191 pins over the 320 ps slew limit at SS, 11 at FF | r15 sign-off run |
+| slew and capacitance | the cells' Liberty limits | 108 pins over the 320 ps slew limit at SS (worst 367.3 ps), 1 at TT, without the ECO stage; r15: 2,191 | r24 `signoff run --only slack,clocks,electrical` |
 | port budgets, drivers, loads, exceptions | the locked limits | pass | `signoff run --early` on r10's global placement |
 | floorplan and scan targets | pins by edge, mirrored bank pairs, keep-outs, 16 chains, M7 reservation blockages, frozen outline | pass | `make check-floorplan` on r10's global placement |
 | no 256x128 view | none in netlists, databases or settings | pass | `make check-no-256x128` |
@@ -95,7 +96,9 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   (TNS -0.16 ns), from `u_retpath.picked` into the write data of `banks[0].u_bank.u_low`. Its
   placement estimate and global route agree within 59.3 ps before repair (r18: 16.4 ps). The
   core reset tree that missed by 102.9 ps in r19 meets the period since the don't-use list is set
-  again after each SLVT release (r20). No routed database has been timed since r15.
+  again after each SLVT release (r20). On r24's two-pass route, without the ECO stage, sign-off
+  reads -52.7 ps at SS (95 endpoints), from `bank_write_address` through a fan-out of 24 into the
+  walker's `retired_awaited` bits, and -15.8 ps of hold at FF at the banks' write data.
 - Hold. The hold pass at global route puts delay cells on the pin of each failing path nearest
   its end that has the setup room, for up to 16 failing paths into one endpoint in each of three
   passes. At the banks' write data, chains at the endpoint cost 85.4 ps of setup (r20) and one
