@@ -113,6 +113,10 @@ sign-off, and DRC, LVS and the routing check did not run. Its lines::
     OPEN  electrical   9 of 13 items passed, 1024 s
           fail slew/func/SS: 108 pins over; worst hold_cell29154/A 0.3673 ns (at most 0.32)
           fail slew/func/TT: 1 pins over; worst hold_cell29154/A 0.3303 ns (at most 0.32)
+    OPEN  clocks       13 of 16 items passed, 2896 s
+          fail port_skew/func/SS/clk: 0.063152 ns (at most 0.0625), u_list.next_valid[378]$_SDFF_PP0_/CLK
+               at 0.6008, mean 0.5377; 1 of 542 port registers over
+          fail slew/func/TT: 79.738 ps (at most 60), occ_ready$_DFF_P_/CLK; 25 of 22570 pins over
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +133,12 @@ sign-off, and DRC, LVS and the routing check did not run. Its lines::
    * - slew over 320 ps
      - 2,191 pins at SS, 23 at TT, 11 at FF
      - 108 pins at SS, 1 at TT
+   * - port skew of clk at SS
+     - 87.4 ps, 78 of 542 port registers
+     - 63.2 ps, 1 of 542 (limit 62.5 ps)
+   * - clock slew at TT
+     - 106.7 ps on 117 pins
+     - 79.7 ps on 25 pins, the worst at ``occ_ready``
 
 The global route read -17.2 ps, so the worst slack fell by 35.5 ps on the routed wires, at
 another endpoint. The worst path starts at
@@ -138,6 +148,11 @@ the slow edge and the fan-out are what the ECO stage's ``repair_design`` and ``r
 extracted parasitics are for. The hold misses are the pool entries into the bank macros' write
 data, as in r15, 15.8 ps short at FF. The figures through the macros rest on their typical-only
 views and are estimates.
+
+The port subtrees bring the port skew from 87.4 to 63.2 ps, 0.7 ps over the limit at one
+register. The clock slew at TT misses on 25 pins at the south-edge port registers, the same count
+as on r19's global route, so the routed clock nets of that subtree are too long for their
+drivers. The run took 48 min 19 s, the clocks check most of it.
 
 Clock slew on the tree database
 -------------------------------

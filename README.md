@@ -11,7 +11,7 @@ at a pace set by the consumer's occupancy events. It is one flat hardened block,
 The block is not signed off. The RTL of commit e2c5088 was frozen with a core of 261.36 x 187.92 um
 (die 263.52 x 190.08 um), fixed from its synthesized area at 52% utilization and 1.4:1. Since then
 the RTL has changed only for reasons given by run reports, and the outline has stayed fixed. The
-setup, hold and slew rows of the table below come from run r24's sign-off timing of its
+setup, hold, slew and clock rows of the table below come from run r24's sign-off timing of its
 two-pass route, the rest from run r15, the last full sign-off run: one detailed-route pass (68,577 router
 violations), fill, GDS, SPEF, the hand-off views and `signoff run` in both modes, which fails on
 setup (-421.7 ps at SS), hold (-53.3 ps at FF), slew, clock port skew, DRC, LVS shorts and the
@@ -61,7 +61,7 @@ so those figures are estimates.
 | LVS | every pin on its net | 3,727 shorts, from the router's 9,951 short violations | r15 sign-off run |
 | routed M7 reservation | no M7 shape on a reserved track | pass, 0 shapes on the 1,373 reserved tracks | r15 `make check-m7` |
 | four-state simulation | no control output unknown after reset | pass | r15 `make four-state` |
-| clock port skew and clock slew | 62.5 ps at port registers, 60 ps slew | port skew 87.4 ps at SS (78 of 542 port registers), clock slew 106.7 ps at TT on 117 pins | r15 sign-off run |
+| clock port skew and clock slew | 62.5 ps at port registers, 60 ps slew | port skew 63.2 ps at SS (1 of 542 port registers), clock slew 79.7 ps at TT on 25 pins at the south-edge port registers, without the ECO stage; r15: 87.4 ps and 106.7 ps on 117 pins | r24 `signoff run --only slack,clocks,electrical` |
 | clock tree at SS, routed | (reported) | flop insertion delay 576.6 to 743.1 ps, skew 166.5 ps; macro clock pins 620.0 to 743.2 ps | r15 `make check-physical` |
 
 The write-queue depth is 2 by default, the smallest accepted, which gives the fewest cells. The
