@@ -6,8 +6,10 @@ SDC     ?= constraints/dci_func.sdc
 THREADS ?= 8
 # detailed route alone takes most of the machine: the other stages run beside it at THREADS
 ROUTE_THREADS ?= 10
-# last detailed-route pass, counted from 0: empty for the settings' 64, 0 for a one-pass trial route that is only timed
+# last whole-block detailed-route pass, counted from 0: empty for the settings' 1 (two passes)
 ROUTE_END_ITER ?=
+# repair passes after them (flow/route_passes.tcl): empty for all 15 of its table
+ROUTE_REPAIR_PASSES ?=
 LOGS    := $(BUILD)/logs
 SIGNOFF := build/signoff
 # CI checks the floorplan, scan and constraints on a plain global placement, without the pin
@@ -94,15 +96,21 @@ $(BUILD)/5_3_shift.odb: $(BUILD)/5_2_hold.odb flow/shift_hold.tcl flow/hold_cell
 $(BUILD)/6_1_grt.odb: $(BUILD)/5_3_shift.odb flow/grt.tcl $(CONSTRAINTS) $(SETTINGS)
 	$(call stage,6_1_grt,INPUT=$< $(OPENROAD) flow/grt.tcl)
 
-$(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb flow/route.tcl $(SETTINGS)
-	$(call stage,6_2_route,INPUT=$< ROUTE_END_ITER=$(ROUTE_END_ITER) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl)
+# the router's first whole-block passes, then repair passes around the markers they leave
+$(BUILD)/6_2_1_route.odb: $(BUILD)/6_1_grt.odb flow/route.tcl $(SETTINGS)
+	$(call stage,6_2_1_route,INPUT=$< OUTPUT=$@ ROUTE_END_ITER=$(ROUTE_END_ITER) \
+	    openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl)
+
+$(BUILD)/6_2_route.odb: $(BUILD)/6_2_1_route.odb flow/route_repair.tcl flow/route_passes.tcl $(SETTINGS)
+	$(call stage,6_2_route,INPUT=$< OUTPUT=$@ ROUTE_DRC=$(BUILD)/reports/route_drc.rpt \
+	    ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route_repair.tcl)
 
 # repair on the extracted parasitics of the routed block, one corner a session, with an incremental route
-$(BUILD)/6_3_eco_setup.odb: $(BUILD)/6_2_route.odb flow/eco.tcl $(CONSTRAINTS) $(SETTINGS)
+$(BUILD)/6_3_eco_setup.odb: $(BUILD)/6_2_route.odb flow/eco.tcl flow/route_passes.tcl $(CONSTRAINTS) $(SETTINGS)
 	$(call stage,6_3_eco_setup,ECO_CORNER=slow ECO_NAME=eco_setup INPUT=$< OUTPUT=$@ \
 	    openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
 
-$(BUILD)/6_4_eco_hold.odb: $(BUILD)/6_3_eco_setup.odb flow/eco.tcl $(CONSTRAINTS) $(SETTINGS)
+$(BUILD)/6_4_eco_hold.odb: $(BUILD)/6_3_eco_setup.odb flow/eco.tcl flow/route_passes.tcl $(CONSTRAINTS) $(SETTINGS)
 	$(call stage,6_4_eco_hold,ECO_CORNER=fast ECO_NAME=eco_hold INPUT=$< OUTPUT=$@ \
 	    openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
 

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/route_passes.tcl
 set corner $::env(ECO_CORNER)
 set name $::env(ECO_NAME)
 
@@ -69,25 +70,8 @@ dict for {net_name net} $nets {
 global_route -end_incremental
 puts "eco $name: $changed cells new, resized or moved, [dict size $nets] nets routed again"
 
-# The router keeps the wires that stand and routes the rest; on a routed block it can stop with
-# DRT-1231 (a pin without an access point) on a net that was not touched. That net's wires are
-# taken up as well and the route runs again, three times at most; any other error stops the stage.
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1 \
-            -droute_end_iter $eco_route_end_iter} message]} break
-    if {$attempt >= 3 || ![regexp {DRT-1231.*Pin (\S+) does not have access point} $message -> pin_name]} {
-        error "eco $name: detailed route failed: $message"
-    }
-    set pin_name [string map {"\\" ""} $pin_name]
-    set inst [$block findInst [file dirname $pin_name]]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco $name: no net at $pin_name after DRT-1231: $message"
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "eco $name: DRT-1231 at $pin_name, its net's wires taken up, route attempt [expr {$attempt + 1}]"
-}
+# the router keeps the wires that stand and routes the nets taken up (flow/route_passes.tcl)
+set violations [route_passes $name [expr {$eco_route_passes - 1}] 0 "$changed cells new, resized or moved; [dict size $nets] nets routed again"]
 check_antennas -report_file $reports/${name}_antennas.txt
 
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
@@ -98,6 +82,7 @@ puts $file "changed_cells $changed"
 puts $file "rerouted_nets [dict size $nets]"
 puts $file "wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $file "tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $file "route_violations $violations"
 puts $file "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 close $file
 

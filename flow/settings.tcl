@@ -125,19 +125,19 @@ set skew_passes 5
 # M7 stayed under 40%; the lower layers give up more, so that the global route lifts long nets.
 set routing_adjustments {M2 0.40 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 
-# detailed route: the last pass, counted from 0. Run r12's first pass took 2 h 42 min at 12 threads and
-# r18's 2 h 15 min at 10; a second detailed_route on a routed database starts over at pass 0 (r18), so
-# the route runs uncapped in one session: 64 passes at most, ending early once no violation is left.
-# ROUTE_END_ITER sets that last pass for a trial route whose wires are only timed (0 for one pass;
-# run r24 gave 1 and routed two).
-set route_end_iter 64
+# detailed route: the last whole-block pass, counted from 0. Run r24's passes 0 and 1 took 1 h 21 min
+# and 2 h 20 min at 12 threads and left 9,428 violations; the router's pass 2 rips up the whole
+# block again, so the route stops after pass 1 and flow/route_repair.tcl repairs the rest around
+# the markers. ROUTE_END_ITER sets another last pass (0 for one pass).
+set route_end_iter 1
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
     set route_end_iter $::env(ROUTE_END_ITER)
 }
 
 # eco on the routed block, one corner a session: setup, slew and capacitance at SS, then hold at FF
 set eco_hold_margin 5
-set eco_route_end_iter 4
+# detailed-route passes of the ECO's route (flow/route_passes.tcl): pass 0 routes the nets taken up
+set eco_route_passes 8
 
 # hold
 # delay cells with their least delay at FF and their greatest at SS, in ps, from the kit's Liberty
