@@ -40,7 +40,7 @@ define stage
 endef
 
 .PHONY: kit synth floorplan scan pdn gpl place cts grt route eco finish gds views handoff signoff model early ci ci-function ci-flow
-.PHONY: cells-by-unit cells-by-unit-fails clock-reports
+.PHONY: cells-by-unit cells-by-unit-fails clock-reports grt-layers
 .PHONY: own-checks scan-sim-final check-m7 check-m7-fails check-m7-abstract check-m7-abstract-fails check-physical check-physical-fails four-state four-state-fails check-floorplan check-floorplan-fails scan-sim scan-sim-fails check-no-256x128 check-no-256x128-fails check-tests
 
 kit: $(KIT)/config.mk
@@ -174,6 +174,18 @@ signoff: handoff
 	signoff run signoff/dci.toml -j 8 --out $(SIGNOFF)/dci
 
 own-checks: scan-sim-final check-no-256x128 check-m7 check-m7-fails check-m7-abstract check-m7-abstract-fails check-physical check-physical-fails four-state four-state-fails
+
+# a trial global route on the tree database with other layer adjustments (outside CI): the router's
+# congestion table in the log, wire length and setup at SS before any repair
+ADJUSTMENTS ?= M2 0.60 M3 0.50 M4 0.30 M5 0.15 M6 0.15 M7 0.15
+TRIAL ?= trial
+grt-layers: $(BUILD)/5_3_shift.odb scripts/grt_layers.tcl
+	@mkdir -p $(BUILD)/grt_layers
+	INPUT=$< ADJUSTMENTS="$(ADJUSTMENTS)" OUTPUT=$(BUILD)/grt_layers/$(TRIAL).txt \
+	    $(OPENROAD) scripts/grt_layers.tcl > $(BUILD)/grt_layers/$(TRIAL).log 2>&1
+	grep -A11 GRT-0096 $(BUILD)/grt_layers/$(TRIAL).log
+	grep GRT-0018 $(BUILD)/grt_layers/$(TRIAL).log
+	cat $(BUILD)/grt_layers/$(TRIAL).txt
 
 # clock arrival by tree part (slow and fast) and clock slew at TT, on the global route's estimates
 # or, with CLOCK_DB and CLOCK_PARASITICS=spef:FILE, on any other database
