@@ -281,6 +281,16 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - 50,791 after iteration 0, 9,428 after iteration 1
      - as r23; 1,269,362 um of routed wire
      - synthesis 311, floorplan 18, scan 4, grid 162, global placement 2,294, placement 549, tree 846, hold 923, shift 458, global route 3,218; pin access 464, track assignment 58, iteration 0 4,857, iteration 1 8,375, stage 13,843 (12 threads)
+   * - r25
+     - flow 85b9882 on r24's two-pass database (RTL fc22f87); 12 threads
+     - repair passes of the detailed route, stopped in pass 1
+     - as r24
+     - as r24
+     - as r24
+     - 0
+     - 9,428 before; 35,629 after pass 0, which rerouted the 4,710 signal nets named by r24's markers
+     - as r24; 1,270,610 um of routed wire
+     - pin access 681, track assignment 89, pass 0 6,627; pass 1 stopped at 10% after 652
 
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
@@ -290,4 +300,4 @@ Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `
 `r15 <r15_first_routed_block.rst>`__, `r16 <r16_clock_tree_skew.rst>`__, `r17 <r17_new_tree_to_global_route.rst>`__,
 `r18 <r18_grid_pins_placement.rst>`__, `r19 <r19_registered_updates_to_global_route.rst>`__,
 `r20 <r20_hold_at_global_route.rst>`__, `r21 <r21_hold_branches.rst>`__, `r22 <r22_hold_paths_crash.rst>`__,
-`r23 <r23_clean_build_to_global_route.rst>`__, `r24 <r24_two_pass_route.rst>`__.
+`r23 <r23_clean_build_to_global_route.rst>`__, `r24 <r24_two_pass_route.rst>`__, `r25 <r25_route_repair.rst>`__.

@@ -24,7 +24,10 @@ against -314.5 ps in r17) with 19% less wire, no overflow and hold at -36.2 ps a
 reads -17.2 ps of setup at SS and +1.6 ps of hold at global route, with no overflow
 (`runs/r23_clean_build_to_global_route.rst`). Run r24 repeated r23's build on a slower build
 machine with the same figures through global route, and ran a detailed route capped at two passes
-so that its wires can be timed (`runs/r24_two_pass_route.rst`). No run since r15 has finished its
+so that its wires can be timed (`runs/r24_two_pass_route.rst`). Run r25 took up the wires of
+the nets that r24's markers name and rerouted them, which left more markers than before
+(`runs/r25_route_repair.rst`), and run r26 judges larger global-route adjustments on M2 to M4
+by the router's first pass (`runs/r26_layer_adjustments.rst`). No run since r15 has finished its
 detailed route, so none has been checked by the sign-off command.
 
 ## Targets and results
@@ -71,27 +74,22 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
 
 ## Open items
 
-- Detailed route. Run r18's first pass (10 threads) took 2 h 15 min after 13.5 min of pin access,
-  peaked at 42.7 GB and left 49,311 violations (r15: 68,577). The 10.8 um M5 pitch took the
-  markers on M3 to M5 down by 38 to 66%, but the M2 end-of-line and spacing markers (about
-  18,000) did not move: they lie evenly over the cells and belong to the first pass's pin access.
-  A second run of the router on the routed database starts over at iteration 0, more slowly
-  than the first pass, and reports pins without access points, so the later passes need one
-  uncapped run. Run r20's uncapped route on the earlier build machine took 2 h 20 min for
-  iteration 0 (50,375 violations, M2 end-of-line keep-out 19,986) and was at 20% of iteration 1
-  after 35 min, at 43 to 45 GB: at that rate the route does not end inside a session, and it was
-  stopped (`runs/r20_hold_at_global_route.rst`). On the present build machine run r23's route took
-  4 min 17 s for pin access and 50 min 22 s for iteration 0 (50,806 violations, the same by layer
-  and rule as r20's), peaking at 46.1 GB of 47 GB at 10 threads; it was stopped in iteration 1
-  (`runs/r23_clean_build_to_global_route.rst`). Run r24, on a build machine as slow as r20's,
-  took 2 h 26 min to reach global route and 1 h 21 min at 12 threads for iteration
-  0 (50,791 violations, peak 47.3 GB) and 2 h 20 min for iteration 1 (9,428 violations, up to
-  6.6 GB of swap), so an uncapped route cannot end in the same session as the build there. After
-  iteration 1 the markers gather in the band between the north pins and the macro row. The global route leaves M5 to M7 nearly empty (17.6%, 28.3% and 0.5% of their
-  capacity) while M2 and M3 carry 59.8% and 51.9%, and the router's first pass puts 40% of its
-  markers at the M2 landings of the M1 pins. Larger global-route adjustments on M2 and M3 are
-  the next change to judge (`runs/r24_two_pass_route.rst`). DRC, LVS and the routing check stay
-  open.
+- Detailed route. No run has ended its detailed route. Each pass over the whole block costs 1.3
+  to 2.3 hours on the present build machine at 12 threads, whatever it routes, and peaks at 46 to
+  48 GB. Run r24 took 1 h 21 min for pass 0 (50,791 violations, 40% of them M2 end-of-line
+  keep-outs at the landings of the M1 pins) and 2 h 20 min for pass 1 (9,428 violations, gathered
+  in the band between the north pins and the macro row) (`runs/r24_two_pass_route.rst`). A second
+  router run on a routed block finds markers only where it routes, so on its own it reports a
+  clean route and changes nothing; the route is therefore split into the first two passes
+  (`flow/route.tcl`) and repair passes (`flow/route_repair.tcl`, `flow/route_passes.tcl`) that
+  first take up the wires of the nets named by the violation report. Run r25 did so on r24's
+  database: its pass 0 rerouted the 4,710 named nets in 1 h 50 min with the router's own pass-0
+  costs and left 35,629 violations, so the repair's pass 0 now takes marker costs (not yet run)
+  (`runs/r25_route_repair.rst`). The global route left M5 to M7 nearly empty while M2 and M3
+  carried 59.8% and 51.9% of their tracks; the adjustments on M2 to M4 are now 0.60, 0.50 and
+  0.30, which cut the M2 demand by 31% for 1.6% more wire in a trial on r24's tree database,
+  and run r26 judges them by a first pass (`runs/r26_layer_adjustments.rst`). DRC, LVS and the
+  routing check stay open, judged last on r15's one-pass route.
 - Setup. Run r23 reads -17.2 ps at SS at global route after setup repair and the hold passes
   (TNS -0.16 ns), from `u_retpath.picked` into the write data of `banks[0].u_bank.u_low`. Its
   placement estimate and global route agree within 59.3 ps before repair (r18: 16.4 ps). The
@@ -165,7 +163,8 @@ ASAP7 platform under `$FLOW_HOME`. The Murphi models need Debian's `rumur` packa
 | `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through global placement, `signoff run --early` on that database, the floorplan and scan check and the 256x128 check, with the failing case of each own check |
 | `make kit` | run-time copy of the ASAP7 platform under `build/kit`, without the 256x128 SRAM view |
 | `make synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place` | the flow stages through placement, each saving a database under `build/dci` |
-| `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | clock tree with the hold stages, global route, detailed route, repair on extracted parasitics with an incremental route (SS, then FF), fill with netlist, DEF and SPEF, and the GDS |
+| `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | clock tree with the hold stages, global route, detailed route (two whole-block passes, then repair passes around their markers), repair on extracted parasitics with an incremental route (SS, then FF), fill with netlist, DEF and SPEF, and the GDS |
+| `make grt-layers` | a trial global route on the tree database with the layer adjustments given in `ADJUSTMENTS`: congestion by layer, wire length and setup before repair (outside CI) |
 | `make views`, `make handoff` | Liberty at SS and FF, the SDC of each mode, LEF abstract and pin order, and the whole hand-off set (GDS, LEF, pin order, Liberty, netlist, SPEF, SDCs) in `build/dci/handoff` |
 | `make own-checks` | the project's checks of the routed block: shift simulation, M7 reservation on the layout and on the abstract, SLVT share and clock tree, four-state simulation, no 256x128 view, each with its failing case |
 | `make clock-reports` | clock arrival by part of the tree at SS and FF and clock-pin slew at TT, on the global route's estimates or, with `CLOCK_DB` and `CLOCK_PARASITICS=spef:FILE`, on another database (outside CI) |
