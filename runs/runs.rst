@@ -291,6 +291,16 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - 9,428 before; 35,629 after pass 0, which rerouted the 4,710 signal nets named by r24's markers
      - as r24; 1,270,610 um of routed wire
      - pin access 681, track assignment 89, pass 0 6,627; pass 1 stopped at 10% after 652
+   * - r26
+     - flow 9ba5f12 (adjustments 0.60, 0.50, 0.30 on M2 to M4), RTL fc22f87, from r24's tree database; 8 threads, route at 12 with ``ROUTE_END_ITER=0``
+     - detailed route, one pass
+     - -60.6 at global route after repair and the hold passes (-107.5 before repair)
+     - -0.40 at global route
+     - +7.7 at global route (worst of SS and FF)
+     - 0
+     - 43,197 after pass 0 (r24: 50,791)
+     - as r24; 1,283,023 um of routed wire
+     - global route 3,496; pin access 493, pass 0 4,592, stage 5,226 (12 threads)
 
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
@@ -300,4 +310,5 @@ Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `
 `r15 <r15_first_routed_block.rst>`__, `r16 <r16_clock_tree_skew.rst>`__, `r17 <r17_new_tree_to_global_route.rst>`__,
 `r18 <r18_grid_pins_placement.rst>`__, `r19 <r19_registered_updates_to_global_route.rst>`__,
 `r20 <r20_hold_at_global_route.rst>`__, `r21 <r21_hold_branches.rst>`__, `r22 <r22_hold_paths_crash.rst>`__,
-`r23 <r23_clean_build_to_global_route.rst>`__, `r24 <r24_two_pass_route.rst>`__, `r25 <r25_route_repair.rst>`__.
+`r23 <r23_clean_build_to_global_route.rst>`__, `r24 <r24_two_pass_route.rst>`__, `r25 <r25_route_repair.rst>`__,
+`r26 <r26_layer_adjustments.rst>`__.

@@ -27,7 +27,8 @@ machine with the same figures through global route, and ran a detailed route cap
 so that its wires can be timed (`runs/r24_two_pass_route.rst`). Run r25 took up the wires of
 the nets that r24's markers name and rerouted them, which left more markers than before
 (`runs/r25_route_repair.rst`), and run r26 judges larger global-route adjustments on M2 to M4
-by the router's first pass (`runs/r26_layer_adjustments.rst`). No run since r15 has finished its
+by the router's first pass: 15% fewer markers for 43.4 ps of setup at global route
+(`runs/r26_layer_adjustments.rst`). No run since r15 has finished its
 detailed route, so none has been checked by the sign-off command.
 
 ## Targets and results
@@ -87,8 +88,10 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   costs and left 35,629 violations, so the repair's pass 0 now takes marker costs (not yet run)
   (`runs/r25_route_repair.rst`). The global route left M5 to M7 nearly empty while M2 and M3
   carried 59.8% and 51.9% of their tracks; the adjustments on M2 to M4 are now 0.60, 0.50 and
-  0.30, which cut the M2 demand by 31% for 1.6% more wire in a trial on r24's tree database,
-  and run r26 judges them by a first pass (`runs/r26_layer_adjustments.rst`). DRC, LVS and the
+  0.30, which cut the M2 demand by 31% for 1.6% more wire in a trial on r24's tree database. In
+  run r26 they gave the router's first pass 15% fewer markers (43,197 against 50,791; M2
+  end-of-line keep-outs 16,998 against 20,088) in 1 h 17 min, but left setup at -60.6 ps at SS
+  after the global-route repair against r24's -17.2 ps (`runs/r26_layer_adjustments.rst`). DRC, LVS and the
   routing check stay open, judged last on r15's one-pass route.
 - Setup. Run r23 reads -17.2 ps at SS at global route after setup repair and the hold passes
   (TNS -0.16 ns), from `u_retpath.picked` into the write data of `banks[0].u_bank.u_low`. Its
