@@ -4,11 +4,11 @@ KIT     ?= build/kit
 RTL     ?= $(wildcard rtl/*.v)
 SDC     ?= constraints/dci_func.sdc
 THREADS ?= 8
-# detailed route alone takes most of the machine: the other stages run beside it at THREADS
-ROUTE_THREADS ?= 10
+# detailed route alone takes most of the machine; the router repeats exactly only at the same count
+ROUTE_THREADS ?= 12
 # last whole-block detailed-route pass, counted from 0: empty for the settings' 1 (two passes)
 ROUTE_END_ITER ?=
-# repair passes after them (flow/route_passes.tcl): empty for all 15 of its table
+# repair passes of a trial after them (flow/route_passes.tcl): empty for all 15 of its table
 ROUTE_REPAIR_PASSES ?=
 LOGS    := $(BUILD)/logs
 SIGNOFF := build/signoff
@@ -24,12 +24,42 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
-SETTINGS := flow/settings.tcl $(KIT)/config.mk
 CONSTRAINTS := $(SDC) constraints/dci.sdc
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
 TREE_SCAN_CHAINS := $(BUILD)/scan_chains_cts.txt
 VIEWS := $(BUILD)/views
 HANDOFF := $(BUILD)/handoff
+
+# A stage depends on the checkout by content: its stamp holds the checksums of its inputs and the
+# variables that change its result, and is rewritten only when they change. A fresh checkout of the
+# same commit therefore resumes a build whose databases are kept, from the first changed stage.
+STAMPS := $(BUILD)/stamps
+define inputs
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SETTINGS := flow/settings.tcl
+$(eval $(call inputs,kit,flow/kit.sh))
+$(eval $(call inputs,1_synth,$(RTL) flow/synth.tcl $(SETTINGS)))
+$(eval $(call inputs,2_floorplan,flow/floorplan.tcl flow/pins.tcl $(SETTINGS)))
+$(eval $(call inputs,2_scan,flow/scan.tcl $(SETTINGS)))
+$(eval $(call inputs,3_pdn,flow/pdn.tcl $(SETTINGS)))
+$(eval $(call inputs,4_1_gpl,flow/global_place.tcl flow/pins.tcl flow/stitch.tcl scripts/strict_sdc.tcl $(CONSTRAINTS) $(SETTINGS),$(PLACE_MODES) $(THREADS)))
+$(eval $(call inputs,4_2_place,flow/place.tcl $(CONSTRAINTS) $(SETTINGS),$(THREADS)))
+$(eval $(call inputs,5_1_cts,flow/cts.tcl flow/port_skew.tcl flow/scan_order.tcl $(CONSTRAINTS) $(SETTINGS),$(THREADS)))
+$(eval $(call inputs,5_2_hold,flow/hold.tcl flow/hold_cells.tcl $(CONSTRAINTS) $(SETTINGS),$(THREADS)))
+$(eval $(call inputs,5_3_shift,flow/shift_hold.tcl flow/hold_cells.tcl constraints/dci_shift.sdc $(CONSTRAINTS) $(SETTINGS),$(THREADS)))
+$(eval $(call inputs,6_1_grt,flow/grt.tcl $(CONSTRAINTS) $(SETTINGS),$(THREADS)))
+$(eval $(call inputs,6_2_route,flow/route.tcl $(SETTINGS),$(ROUTE_END_ITER) $(ROUTE_THREADS)))
+$(eval $(call inputs,6_2_2_route_repair,flow/route_repair.tcl flow/route_passes.tcl $(SETTINGS),$(ROUTE_REPAIR_PASSES) $(ROUTE_THREADS)))
+$(eval $(call inputs,6_3_eco,flow/eco.tcl flow/route_passes.tcl $(CONSTRAINTS) $(SETTINGS),$(ROUTE_THREADS)))
+$(eval $(call inputs,7_finish,flow/finish.tcl $(SETTINGS),$(THREADS)))
+$(eval $(call inputs,8_views,flow/views.tcl constraints/dci_func.sdc constraints/dci_shift.sdc constraints/dci.sdc $(SETTINGS)))
+$(eval $(call inputs,8_abstract,flow/abstract.tcl $(SETTINGS)))
+$(eval $(call inputs,1_units,$(RTL) scripts/cells_by_unit.tcl $(SETTINGS)))
 
 # run a stage with its log and wall time
 define stage
@@ -39,7 +69,7 @@ define stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: kit synth floorplan scan pdn gpl place cts grt route eco finish gds views handoff signoff model early ci ci-function ci-flow
+.PHONY: FORCE route-repair kit synth floorplan scan pdn gpl place cts grt route eco finish gds views handoff signoff model early ci ci-function ci-flow
 .PHONY: cells-by-unit cells-by-unit-fails clock-reports grt-layers
 .PHONY: own-checks scan-sim-final check-m7 check-m7-fails check-m7-abstract check-m7-abstract-fails check-physical check-physical-fails four-state four-state-fails check-floorplan check-floorplan-fails scan-sim scan-sim-fails check-no-256x128 check-no-256x128-fails check-tests
 
@@ -58,64 +88,66 @@ finish: $(BUILD)/7_final.odb
 gds: $(BUILD)/7_final.gds
 views: $(VIEWS)/dci_ss.lib $(VIEWS)/dci_ff.lib $(VIEWS)/dci_func.sdc $(VIEWS)/dci_shift.sdc $(VIEWS)/dci.lef
 
-$(KIT)/config.mk: flow/kit.sh
+$(KIT)/config.mk: $(STAMPS)/kit
 	flow/kit.sh $(KIT)
 
-$(BUILD)/1_synth.v: $(RTL) flow/synth.tcl $(SETTINGS)
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth $(KIT)/config.mk
 	$(call stage,1_synth,RTL="$(RTL)" yosys -c flow/synth.tcl)
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(SETTINGS)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/2_floorplan
 	$(call stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(BUILD)/2_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl $(SETTINGS)
+$(BUILD)/2_scan.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/2_scan
 	$(call stage,2_scan,INPUT=$< $(OPENROAD) flow/scan.tcl)
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_scan.odb flow/pdn.tcl $(SETTINGS)
+$(BUILD)/3_pdn.odb: $(BUILD)/2_scan.odb $(STAMPS)/3_pdn
 	$(call stage,3_pdn,INPUT=$< $(OPENROAD) flow/pdn.tcl)
 
 # global placement, scan stitching and the checks that need the stitched design
-$(BUILD)/4_1_gpl.odb: $(BUILD)/3_pdn.odb flow/global_place.tcl flow/pins.tcl flow/stitch.tcl scripts/strict_sdc.tcl $(CONSTRAINTS) $(SETTINGS)
+$(BUILD)/4_1_gpl.odb: $(BUILD)/3_pdn.odb $(STAMPS)/4_1_gpl
 	$(call stage,4_1_gpl,INPUT=$< $(OPENROAD) flow/global_place.tcl)
 
-$(BUILD)/4_place.odb: $(BUILD)/4_1_gpl.odb flow/place.tcl $(CONSTRAINTS) $(SETTINGS)
+$(BUILD)/4_place.odb: $(BUILD)/4_1_gpl.odb $(STAMPS)/4_2_place
 	$(call stage,4_2_place,INPUT=$< $(OPENROAD) flow/place.tcl)
 
 # clock tree with the chains re-ordered by clock leaf, then hold at both corners in the
 # functional mode and in the shift mode
-$(BUILD)/5_1_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/port_skew.tcl flow/scan_order.tcl $(CONSTRAINTS) $(SETTINGS)
+$(BUILD)/5_1_cts.odb: $(BUILD)/4_place.odb $(STAMPS)/5_1_cts
 	$(call stage,5_1_cts,INPUT=$< $(OPENROAD) flow/cts.tcl)
 
 $(TREE_SCAN_CHAINS): $(BUILD)/5_1_cts.odb ;
 
-$(BUILD)/5_2_hold.odb: $(BUILD)/5_1_cts.odb flow/hold.tcl flow/hold_cells.tcl $(CONSTRAINTS) $(SETTINGS)
+$(BUILD)/5_2_hold.odb: $(BUILD)/5_1_cts.odb $(STAMPS)/5_2_hold
 	$(call stage,5_2_hold,INPUT=$< $(OPENROAD) flow/hold.tcl)
 
-$(BUILD)/5_3_shift.odb: $(BUILD)/5_2_hold.odb flow/shift_hold.tcl flow/hold_cells.tcl constraints/dci_shift.sdc $(CONSTRAINTS) $(SETTINGS)
+$(BUILD)/5_3_shift.odb: $(BUILD)/5_2_hold.odb $(STAMPS)/5_3_shift
 	$(call stage,5_3_shift,INPUT=$< $(OPENROAD) flow/shift_hold.tcl)
 
-$(BUILD)/6_1_grt.odb: $(BUILD)/5_3_shift.odb flow/grt.tcl $(CONSTRAINTS) $(SETTINGS)
+$(BUILD)/6_1_grt.odb: $(BUILD)/5_3_shift.odb $(STAMPS)/6_1_grt
 	$(call stage,6_1_grt,INPUT=$< $(OPENROAD) flow/grt.tcl)
 
-# the router's first whole-block passes, then repair passes around the markers they leave
-$(BUILD)/6_2_1_route.odb: $(BUILD)/6_1_grt.odb flow/route.tcl $(SETTINGS)
-	$(call stage,6_2_1_route,INPUT=$< OUTPUT=$@ ROUTE_END_ITER=$(ROUTE_END_ITER) \
+# the router's two whole-block passes; the route stops there (flow/settings.tcl gives the reason)
+$(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb $(STAMPS)/6_2_route
+	$(call stage,6_2_route,INPUT=$< OUTPUT=$@ ROUTE_END_ITER=$(ROUTE_END_ITER) \
 	    openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl)
 
-$(BUILD)/6_2_route.odb: $(BUILD)/6_2_1_route.odb flow/route_repair.tcl flow/route_passes.tcl $(SETTINGS)
-	$(call stage,6_2_route,INPUT=$< OUTPUT=$@ ROUTE_DRC=$(BUILD)/reports/route_drc.rpt \
+# a trial outside the flow: repair passes on the routed block around its markers (run r25)
+route-repair: $(BUILD)/6_2_2_route_repair.odb
+$(BUILD)/6_2_2_route_repair.odb: $(BUILD)/6_2_route.odb $(STAMPS)/6_2_2_route_repair
+	$(call stage,6_2_2_route_repair,INPUT=$< OUTPUT=$@ ROUTE_DRC=$(BUILD)/reports/route_drc.rpt \
 	    ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route_repair.tcl)
 
 # repair on the extracted parasitics of the routed block, one corner a session, with an incremental route
-$(BUILD)/6_3_eco_setup.odb: $(BUILD)/6_2_route.odb flow/eco.tcl flow/route_passes.tcl $(CONSTRAINTS) $(SETTINGS)
+$(BUILD)/6_3_eco_setup.odb: $(BUILD)/6_2_route.odb $(STAMPS)/6_3_eco
 	$(call stage,6_3_eco_setup,ECO_CORNER=slow ECO_NAME=eco_setup INPUT=$< OUTPUT=$@ \
 	    openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
 
-$(BUILD)/6_4_eco_hold.odb: $(BUILD)/6_3_eco_setup.odb flow/eco.tcl flow/route_passes.tcl $(CONSTRAINTS) $(SETTINGS)
+$(BUILD)/6_4_eco_hold.odb: $(BUILD)/6_3_eco_setup.odb $(STAMPS)/6_3_eco
 	$(call stage,6_4_eco_hold,ECO_CORNER=fast ECO_NAME=eco_hold INPUT=$< OUTPUT=$@ \
 	    openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
 
 # fill, final netlist, DEF and parasitics
-$(BUILD)/7_final.odb: $(BUILD)/6_4_eco_hold.odb flow/finish.tcl $(SETTINGS)
+$(BUILD)/7_final.odb: $(BUILD)/6_4_eco_hold.odb $(STAMPS)/7_finish
 	$(call stage,7_finish,INPUT=$< $(OPENROAD) flow/finish.tcl)
 
 $(BUILD)/7_final.v $(BUILD)/7_final.def $(BUILD)/7_final_ss.spef $(BUILD)/7_final_ff.spef: $(BUILD)/7_final.odb ;
@@ -135,23 +167,23 @@ $(BUILD)/7_final.gds: $(BUILD)/7_final.odb $(BUILD)/klayout.lyt
 	    -r $(FLOW_HOME)/util/def2stream.py)
 
 # timing views, one corner a session, from the constraints without driving cells
-$(VIEWS)/dci_ss.lib: $(BUILD)/7_final.odb flow/views.tcl $(CONSTRAINTS) $(SETTINGS)
+$(VIEWS)/dci_ss.lib: $(BUILD)/7_final.odb $(STAMPS)/8_views
 	$(call stage,8_views_ss,CORNER=slow NAME=ss VIEW=liberty SPEF=$(BUILD)/7_final_ss.spef INPUT=$< $(OPENROAD) flow/views.tcl)
 
-$(VIEWS)/dci_ff.lib: $(BUILD)/7_final.odb flow/views.tcl $(CONSTRAINTS) $(SETTINGS)
+$(VIEWS)/dci_ff.lib: $(BUILD)/7_final.odb $(STAMPS)/8_views
 	$(call stage,8_views_ff,CORNER=fast NAME=ff VIEW=liberty SPEF=$(BUILD)/7_final_ff.spef INPUT=$< $(OPENROAD) flow/views.tcl)
 
 # constraints of each mode as signed off, with the port budgets referred to a register of the routed tree
-$(VIEWS)/dci_func.sdc: $(BUILD)/7_final.odb flow/views.tcl constraints/dci_func.sdc constraints/dci.sdc $(SETTINGS)
+$(VIEWS)/dci_func.sdc: $(BUILD)/7_final.odb $(STAMPS)/8_views
 	$(call stage,8_sdc_func,CORNER=slow NAME=func VIEW=sdc SDC=constraints/dci_func.sdc SPEF=$(BUILD)/7_final_ss.spef \
 	    INPUT=$< $(OPENROAD) flow/views.tcl)
 
-$(VIEWS)/dci_shift.sdc: $(BUILD)/7_final.odb flow/views.tcl constraints/dci_shift.sdc constraints/dci.sdc $(SETTINGS)
+$(VIEWS)/dci_shift.sdc: $(BUILD)/7_final.odb $(STAMPS)/8_views
 	$(call stage,8_sdc_shift,CORNER=slow NAME=shift VIEW=sdc SDC=constraints/dci_shift.sdc SPEF=$(BUILD)/7_final_ss.spef \
 	    INPUT=$< $(OPENROAD) flow/views.tcl)
 
 # abstract and pin order
-$(VIEWS)/dci.lef: $(BUILD)/7_final.odb flow/abstract.tcl $(SETTINGS)
+$(VIEWS)/dci.lef: $(BUILD)/7_final.odb $(STAMPS)/8_abstract
 	$(call stage,8_abstract,INPUT=$< $(OPENROAD) flow/abstract.tcl)
 
 $(VIEWS)/dci.pins: $(VIEWS)/dci.lef ;
@@ -271,7 +303,7 @@ model:
 UNITS := $(BUILD)/units
 
 # the synthesis of flow/synth.tcl with every unit kept as a module of its own
-$(UNITS)/stat.json: $(RTL) scripts/cells_by_unit.tcl $(SETTINGS)
+$(UNITS)/stat.json: $(STAMPS)/1_units $(KIT)/config.mk
 	$(call stage,1_units,UNITS_DIR=$(UNITS) RTL="$(RTL)" yosys -c scripts/cells_by_unit.tcl)
 
 $(UNITS)/top.json $(UNITS)/totals.txt: $(UNITS)/stat.json ;

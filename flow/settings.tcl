@@ -124,11 +124,11 @@ set skew_passes 5
 # violations within 30% of its first pass with M2 at 58% and M3 at 58% of a flat 0.25, while M5 to
 # M7 stayed under 40%; the lower layers give up more, so that the global route lifts long nets.
 # Run r24's global route left M2 and M3 at 59.8% and 51.9% of their tracks and M5 to M7 at 17.6%,
-# 28.3% and 0.5%, while the router's first pass put 40% of its markers on M2. Trials on r24's tree
-# database (scripts/grt_layers.tcl, before repair): 0.60 and 0.50 on M2 and M3 with 0.30 on M4
-# cut the M2 demand by 31% and the M3 demand by 13% for 1.6% more wire and 14.5 ps of setup (r26);
-# 0.70, 0.55 and 0.35 gave 6.6% more wire and -311.9 ps against -93.0.
-set routing_adjustments {M2 0.60 M3 0.50 M4 0.30 M5 0.15 M6 0.15 M7 0.15}
+# 28.3% and 0.5%, while the router's first pass put 40% of its markers on M2. Run r26 took 0.60,
+# 0.50 and 0.30 on M2 to M4: the first pass left 15% fewer markers, but setup at global route fell
+# from -17.2 to -60.6 ps at SS after repair, past the 25 ps at which the route may start, so these
+# stay at r24's values (scripts/grt_layers.tcl gives trials).
+set routing_adjustments {M2 0.40 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 
 # detailed route: the last whole-block pass, counted from 0. Run r24's passes 0 and 1 took 1 h 21 min
 # and 2 h 20 min at 12 threads and left 9,428 violations; the router's pass 2 rips up the whole
