@@ -1,10 +1,11 @@
-# Clock nets whose sinks see more slew at SS than the limit are split once: the half of the sinks
-# farther from the driver moves behind a copy of the driver, placed at that half's centre and fed
-# from the driver's own input, so both halves keep the driver's level in the tree.
-proc split_clock_nets {limit report_file} {
+# Clock nets whose sinks see more slew than the limit, at the corner loaded, are split once: the
+# half of the sinks farther from the driver moves behind a copy of the driver, placed at that
+# half's centre and fed from the driver's own input, so both halves keep the driver's level in the
+# tree. With estimate 0 the parasitics loaded stand and the caller legalizes.
+proc split_clock_nets {limit report_file {estimate 1}} {
     set block [ord::get_db_block]
     set file [open $report_file w]
-    estimate_parasitics -placement
+    if {$estimate} { estimate_parasitics -placement }
     set candidates {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
@@ -56,12 +57,14 @@ proc split_clock_nets {limit report_file} {
         }
         $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
         $copy setPlacementStatus PLACED
-        puts $file [format "%s: %d sinks, worst slew %.1f ps at SS; %d moved behind %s" \
+        puts $file [format "%s: %d sinks, worst slew %.1f ps; %d moved behind %s" \
             [$net getName] [llength $sinks] $worst [llength $far] [$copy getName]]
     }
-    puts $file "[llength $candidates] clock nets split, limit $limit ps at SS"
+    puts $file "[llength $candidates] clock nets split, limit $limit ps"
     close $file
-    detailed_placement
-    estimate_parasitics -placement
+    if {$estimate} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
     return [llength $candidates]
 }

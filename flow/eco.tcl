@@ -2,8 +2,11 @@ source flow/settings.tcl
 source flow/route_passes.tcl
 set corner $::env(ECO_CORNER)
 set name $::env(ECO_NAME)
+# the setup session leaves its changed nets to the hold session's route, so the block is
+# routed once (a pass over it takes over an hour)
+set route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 
-# one corner a session, as sign-off judges them
+# one corner a session, as sign-off judges them: clock slew at TT, setup at SS, hold at FF
 read_libs $corner
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -13,9 +16,14 @@ kit_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# parasitics of the routed wires
+# parasitics of the routed wires, read back from SPEF, since extract_parasitics alone leaves the
+# timer without them (a first run timed r24's block 114 ps off sign-off's hold); the nets that the
+# repair changes are estimated from their placement until the route
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/${name}_before.spef
+read_spef $build/${name}_before.spef
 report_checks -path_delay min_max -group_path_count 10 -sort_by_slack -digits 1 > $reports/${name}_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical_before.txt
 
@@ -27,14 +35,19 @@ foreach inst [$block getInsts] {
 
 # repair on the extracted parasitics; new and resized cells are legalized with the rest held
 global_route -start_incremental
-if {$corner eq "slow"} {
+if {$corner eq "typical"} {
+    # the limit is 60 ps at TT; 5 ps are left for the route of the new nets
+    source flow/clock_split.tcl
+    split_clock_nets 55 $reports/${name}_split.txt 0
+} elseif {$corner eq "slow"} {
     repair_design
     unset_dont_use $slvt_cells
     set_dont_use $dont_use
-    repair_timing -setup -skip_last_gasp -max_iterations $setup_repair_iterations
+    # buffer removal crashed on the routed block (signal 11 in the resizer's slew estimate)
+    repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_iterations $setup_repair_iterations
 } else {
     set_dont_use $slvt_cells
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 }
 set held {}
 foreach inst [$block getInsts] {
@@ -47,6 +60,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
+report_checks -path_delay min_max -group_path_count 5 -sort_by_slack -digits 1 > $reports/${name}_repaired.txt
 
 # wires of every net that meets a new, resized or moved cell are routed again
 set changed 0
@@ -70,14 +84,31 @@ dict for {net_name net} $nets {
 global_route -end_incremental
 puts "eco $name: $changed cells new, resized or moved, [dict size $nets] nets routed again"
 
-# the router keeps the wires that stand and routes the nets taken up (flow/route_passes.tcl)
-set violations [route_passes $name [expr {$eco_route_passes - 1}] 0 "$changed cells new, resized or moved; [dict size $nets] nets routed again"]
+if {!$route} {
+    set file [open $reports/${name}_figures.txt w]
+    puts $file "corner $corner"
+    puts $file "changed_cells $changed"
+    puts $file "rerouted_nets [dict size $nets]"
+    puts $file "wns_ps_estimated [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+    puts $file "tns_ps_estimated [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+    puts $file "hold_wns_ps_estimated [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+    close $file
+    write_db $::env(OUTPUT)
+    return
+}
+
+# the router keeps the wires that stand and routes the nets without wires, those of the earlier
+# sessions among them, in passes 0 to 7 (flow/route_passes.tcl)
+set violations [route_passes $name 7 0 "$changed cells new, resized or moved; [dict size $nets] nets routed again, besides those of the earlier sessions"]
 check_antennas -report_file $reports/${name}_antennas.txt
 
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/${name}_after.spef
+read_spef $build/${name}_after.spef
 report_checks -path_delay min_max -group_path_count 10 -sort_by_slack -digits 1 > $reports/${name}_after.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.txt
 set file [open $reports/${name}_figures.txt w]
+puts $file "corner $corner"
 puts $file "changed_cells $changed"
 puts $file "rerouted_nets [dict size $nets]"
 puts $file "wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"

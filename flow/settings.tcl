@@ -139,11 +139,6 @@ if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
     set route_end_iter $::env(ROUTE_END_ITER)
 }
 
-# eco on the routed block, one corner a session: setup, slew and capacitance at SS, then hold at FF
-set eco_hold_margin 5
-# detailed-route passes of the ECO's route (flow/route_passes.tcl): pass 0 routes the nets taken up
-set eco_route_passes 8
-
 # hold
 # delay cells with their least delay at FF and their greatest at SS, in ps, from the kit's Liberty
 # at 20 ps input slew and 1.5 fF
