@@ -1,7 +1,9 @@
-# Clock nets whose sinks see more slew than the limit, at the corner loaded, are split once: the
+# Leaf clock nets whose sinks see more slew than the limit, at the corner loaded, are split once: the
 # half of the sinks farther from the driver moves behind a copy of the driver, placed at that
 # half's centre and fed from the driver's own input, so both halves keep the driver's level in the
-# tree. With estimate 0 the parasitics loaded stand and the caller legalizes.
+# tree. Nets that drive buffers or clock gates stay, since a copy of their driver moves a whole
+# subtree (in a first ECO run a copy at the far one of two buffers left hold at -60.7 ps at SS).
+# With estimate 0 the parasitics loaded stand and the caller legalizes.
 proc split_clock_nets {limit report_file {estimate 1}} {
     set block [ord::get_db_block]
     set file [open $report_file w]
@@ -15,8 +17,19 @@ proc split_clock_nets {limit report_file {estimate 1}} {
         if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
         set sinks {}
         set worst 0.0
+        set leaf 1
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
+            # a buffer, inverter or gate that drives a net is a branch; the tree's dummy loads drive none
+            set sink [$iterm getInst]
+            if {[string match {[BI][UN][FV]*} [[$sink getMaster] getName]] || [string match ICG* [[$sink getMaster] getName]]} {
+                foreach output [$sink getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"
+                        && [llength [[$output getNet] getITerms]] > 1} {
+                        set leaf 0
+                    }
+                }
+            }
             set pin [sta::find_pin [$iterm getName]]
             if {$pin eq "NULL" || $pin eq ""} { error "clock split: no timing pin [$iterm getName]" }
             set slew [get_property $pin slew_max_rise]
@@ -24,7 +37,7 @@ proc split_clock_nets {limit report_file {estimate 1}} {
             if {$slew > $worst} { set worst $slew }
             lappend sinks $iterm
         }
-        if {$worst > $limit && [llength $sinks] >= 2} {
+        if {$leaf && $worst > $limit && [llength $sinks] >= 2} {
             lappend candidates [list $net $driver_inst $sinks $worst]
         }
     }

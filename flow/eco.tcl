@@ -27,10 +27,18 @@ read_spef $build/${name}_before.spef
 report_checks -path_delay min_max -group_path_count 10 -sort_by_slack -digits 1 > $reports/${name}_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical_before.txt
 
-# cells and their places before the repair
+# cells, their places and their nets before the repair
+proc inst_nets {inst} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend names [$net getName] }
+    }
+    return $names
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [inst_nets $inst]]
 }
 
 # repair on the extracted parasitics; new and resized cells are legalized with the rest held
@@ -62,19 +70,22 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 report_checks -path_delay min_max -group_path_count 5 -sort_by_slack -digits 1 > $reports/${name}_repaired.txt
 
-# wires of every net that meets a new, resized or moved cell are routed again
+# wires of every net that meets a new, resized, moved or reconnected cell are routed again, on
+# the cell's nets before the repair as well as after
 set changed 0
 set nets [dict create]
 foreach inst [$block getInsts] {
     set key [$inst getName]
+    set now [inst_nets $inst]
+    set was {}
     if {[dict exists $before $key]} {
-        lassign [dict get $before $key] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+        lassign [dict get $before $key] master location was
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $was eq $now} continue
     }
     incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    foreach net_name [concat $now $was] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} { dict set nets $net_name $net }
     }
 }
 dict for {net_name net} $nets {
@@ -94,7 +105,7 @@ if {!$route} {
     puts $file "hold_wns_ps_estimated [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
     close $file
     write_db $::env(OUTPUT)
-    return
+    exit
 }
 
 # the router keeps the wires that stand and routes the nets without wires, those of the earlier

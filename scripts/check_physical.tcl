@@ -148,7 +148,11 @@ if {$clock_tree} {
         figure parasitics $::env(SPEF)
     } elseif {$routed} {
         define_process_corner -ext_model_index 0 X
+        # the timer sees extracted parasitics only once they are read back
         extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+        set spef [file rootname $report].spef
+        write_spef $spef
+        read_spef $spef
         figure parasitics extracted
     } else {
         estimate_parasitics -placement

@@ -2,14 +2,16 @@ include = "signoff/dci.limits.toml"
 design = "design.json"
 patience = 4
 
-# the database judged; -D stage=5_3_shift runs the logic checks on an earlier stage
+# the database judged; -D stage=5_3_shift runs the logic checks on an earlier stage, and
+# -D build=DIR judges another build folder
 [vars]
 stage = "7_final"
+build = "build/dci"
 
 [files]
-synth = "build/dci/1_synth.v"
-odb = "build/dci/$stage.odb"
-gds = "build/dci/$stage.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/$stage.gds"
 
 [[mode]]
 name = "func"

@@ -166,7 +166,8 @@ ASAP7 platform under `$FLOW_HOME`. The Murphi models need Debian's `rumur` packa
 | `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through global placement, `signoff run --early` on that database, the floorplan and scan check and the 256x128 check, with the failing case of each own check |
 | `make kit` | run-time copy of the ASAP7 platform under `build/kit`, without the 256x128 SRAM view |
 | `make synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place` | the flow stages through placement, each saving a database under `build/dci` |
-| `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | clock tree with the hold stages, global route, detailed route (two whole-block passes, then repair passes around their markers), repair on extracted parasitics with an incremental route (SS, then FF), fill with netlist, DEF and SPEF, and the GDS |
+| `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | clock tree with the hold stages, global route, detailed route (the router's two whole-block passes), repair on extracted parasitics one corner a session (clock slew at TT, setup at SS, hold at FF) with one incremental route at the end, fill with netlist, DEF and SPEF, and the GDS |
+| `make route-repair` | a trial outside the flow: repair passes on the routed block around the markers of its report |
 | `make grt-layers` | a trial global route on the tree database with the layer adjustments given in `ADJUSTMENTS`: congestion by layer, wire length and setup before repair (outside CI) |
 | `make views`, `make handoff` | Liberty at SS and FF, the SDC of each mode, LEF abstract and pin order, and the whole hand-off set (GDS, LEF, pin order, Liberty, netlist, SPEF, SDCs) in `build/dci/handoff` |
 | `make own-checks` | the project's checks of the routed block: shift simulation, M7 reservation on the layout and on the abstract, SLVT share and clock tree, four-state simulation, no 256x128 view, each with its failing case |
@@ -175,6 +176,11 @@ ASAP7 platform under `$FLOW_HOME`. The Murphi models need Debian's `rumur` packa
 | `make signoff` | the block from a clean checkout to the hand-off set, the project's own checks of the routed block and the full sign-off run |
 | `make model` | the two Murphi models (outside CI) |
 | `make scan-sim` | the shift simulation through every scan chain (outside CI, about 10 minutes) |
+
+Each stage depends on the checkout by the checksums of its inputs (a stamp per stage under
+`build/dci/stamps`), not by file dates, so a fresh checkout of the same commit resumes a kept build
+from the first stage whose inputs have changed. Threads are pinned (`THREADS=8`, `ROUTE_THREADS=12`),
+since the placer and the router repeat exactly only at the same count.
 
 The documents are under `doc/`: the specification, the interface, the design review, the models and the
 integration notes. `runs/` holds the table of flow runs and a record of each run that decided something.
