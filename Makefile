@@ -55,7 +55,8 @@ $(eval $(call inputs,5_3_shift,flow/shift_hold.tcl flow/hold_cells.tcl constrain
 $(eval $(call inputs,6_1_grt,flow/grt.tcl $(CONSTRAINTS) $(SETTINGS),$(THREADS)))
 $(eval $(call inputs,6_2_route,flow/route.tcl $(SETTINGS),$(ROUTE_END_ITER) $(ROUTE_THREADS)))
 $(eval $(call inputs,6_2_2_route_repair,flow/route_repair.tcl flow/route_passes.tcl $(SETTINGS),$(ROUTE_REPAIR_PASSES) $(ROUTE_THREADS)))
-$(eval $(call inputs,6_3_eco,flow/eco.tcl flow/clock_split.tcl flow/route_passes.tcl $(CONSTRAINTS) $(SETTINGS),$(THREADS) $(ROUTE_THREADS)))
+$(eval $(call inputs,6_3_eco,flow/eco.tcl flow/clock_split.tcl $(CONSTRAINTS) $(SETTINGS),$(THREADS)))
+$(eval $(call inputs,6_5_eco_route,flow/eco_route.tcl flow/route_passes.tcl $(SETTINGS),$(ROUTE_THREADS)))
 $(eval $(call inputs,7_finish,flow/finish.tcl $(SETTINGS),$(THREADS)))
 $(eval $(call inputs,8_views,flow/views.tcl constraints/dci_func.sdc constraints/dci_shift.sdc constraints/dci.sdc $(SETTINGS)))
 $(eval $(call inputs,8_abstract,flow/abstract.tcl $(SETTINGS)))
@@ -83,7 +84,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_3_shift.odb
 grt: $(BUILD)/6_1_grt.odb
 route: $(BUILD)/6_2_route.odb
-eco: $(BUILD)/6_4_eco_hold.odb
+eco: $(BUILD)/6_5_eco_route.odb
 finish: $(BUILD)/7_final.odb
 gds: $(BUILD)/7_final.gds
 views: $(VIEWS)/dci_ss.lib $(VIEWS)/dci_ff.lib $(VIEWS)/dci_func.sdc $(VIEWS)/dci_shift.sdc $(VIEWS)/dci.lef
@@ -137,22 +138,22 @@ $(BUILD)/6_2_2_route_repair.odb: $(BUILD)/6_2_route.odb $(STAMPS)/6_2_2_route_re
 	$(call stage,6_2_2_route_repair,INPUT=$< OUTPUT=$@ ROUTE_DRC=$(BUILD)/reports/route_drc.rpt \
 	    ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route_repair.tcl)
 
-# repair on the extracted parasitics of the routed block, one corner a session; the hold session's
-# incremental route takes the nets of both
+# repair on the extracted parasitics of the routed block, one corner a session, then one
+# incremental route of the nets that the three sessions changed
 $(BUILD)/6_3_eco_clock.odb: $(BUILD)/6_2_route.odb $(STAMPS)/6_3_eco
-	$(call stage,6_3_eco_clock,ECO_CORNER=typical ECO_NAME=eco_clock ECO_ROUTE=0 INPUT=$< OUTPUT=$@ \
-	    $(OPENROAD) flow/eco.tcl)
+	$(call stage,6_3_eco_clock,ECO_CORNER=typical ECO_NAME=eco_clock INPUT=$< OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/6_3_eco_setup.odb: $(BUILD)/6_3_eco_clock.odb $(STAMPS)/6_3_eco
-	$(call stage,6_3_eco_setup,ECO_CORNER=slow ECO_NAME=eco_setup ECO_ROUTE=0 INPUT=$< OUTPUT=$@ \
-	    $(OPENROAD) flow/eco.tcl)
+	$(call stage,6_3_eco_setup,ECO_CORNER=slow ECO_NAME=eco_setup INPUT=$< OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/6_4_eco_hold.odb: $(BUILD)/6_3_eco_setup.odb $(STAMPS)/6_3_eco
-	$(call stage,6_4_eco_hold,ECO_CORNER=fast ECO_NAME=eco_hold ECO_ROUTE=1 INPUT=$< OUTPUT=$@ \
-	    openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
+	$(call stage,6_4_eco_hold,ECO_CORNER=fast ECO_NAME=eco_hold INPUT=$< OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/6_5_eco_route.odb: $(BUILD)/6_4_eco_hold.odb $(STAMPS)/6_5_eco_route
+	$(call stage,6_5_eco_route,INPUT=$< OUTPUT=$@ openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl)
 
 # fill, final netlist, DEF and parasitics
-$(BUILD)/7_final.odb: $(BUILD)/6_4_eco_hold.odb $(STAMPS)/7_finish
+$(BUILD)/7_final.odb: $(BUILD)/6_5_eco_route.odb $(STAMPS)/7_finish
 	$(call stage,7_finish,INPUT=$< $(OPENROAD) flow/finish.tcl)
 
 $(BUILD)/7_final.v $(BUILD)/7_final.def $(BUILD)/7_final_ss.spef $(BUILD)/7_final_ff.spef: $(BUILD)/7_final.odb ;

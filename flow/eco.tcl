@@ -1,11 +1,6 @@
 source flow/settings.tcl
-source flow/route_passes.tcl
 set corner $::env(ECO_CORNER)
 set name $::env(ECO_NAME)
-# the setup session leaves its changed nets to the hold session's route, so the block is
-# routed once (a pass over it takes over an hour)
-set route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
-
 # one corner a session, as sign-off judges them: clock slew at TT, setup at SS, hold at FF
 read_libs $corner
 read_db $::env(INPUT)
@@ -95,37 +90,14 @@ dict for {net_name net} $nets {
 global_route -end_incremental
 puts "eco $name: $changed cells new, resized or moved, [dict size $nets] nets routed again"
 
-if {!$route} {
-    set file [open $reports/${name}_figures.txt w]
-    puts $file "corner $corner"
-    puts $file "changed_cells $changed"
-    puts $file "rerouted_nets [dict size $nets]"
-    puts $file "wns_ps_estimated [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
-    puts $file "tns_ps_estimated [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
-    puts $file "hold_wns_ps_estimated [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
-    close $file
-    write_db $::env(OUTPUT)
-    exit
-}
-
-# the router keeps the wires that stand and routes the nets without wires, those of the earlier
-# sessions among them, in passes 0 to 7 (flow/route_passes.tcl)
-set violations [route_passes $name 7 0 "$changed cells new, resized or moved; [dict size $nets] nets routed again, besides those of the earlier sessions"]
-check_antennas -report_file $reports/${name}_antennas.txt
-
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/${name}_after.spef
-read_spef $build/${name}_after.spef
-report_checks -path_delay min_max -group_path_count 10 -sort_by_slack -digits 1 > $reports/${name}_after.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.txt
 set file [open $reports/${name}_figures.txt w]
 puts $file "corner $corner"
 puts $file "changed_cells $changed"
 puts $file "rerouted_nets [dict size $nets]"
-puts $file "wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
-puts $file "tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
-puts $file "route_violations $violations"
-puts $file "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $file "wns_ps_estimated [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $file "tns_ps_estimated [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $file "hold_wns_ps_estimated [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 close $file
 
+# the nets taken up keep no wires until flow/eco_route.tcl routes those of every session at once
 write_db $::env(OUTPUT)
