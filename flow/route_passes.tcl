@@ -1,20 +1,19 @@
 # Detailed route of a routed block, driven one pass at a time (sourced by route_repair.tcl and
-# eco.tcl). The router keeps the wires that the database holds and counts each such net as
+# eco_route.tcl). The router keeps the wires that the database holds and counts each such net as
 # routed; it finds markers only where it routes, so the wires of the nets to repair are taken up
-# before these passes. Pass 0 routes only the nets without wires (ripup mode 3) and finds their
-# markers; the later passes rip up and reroute only around markers (ripup mode 0), with the
-# router's own costs for its passes 3 to 16. Pass 0 takes the costs of pass 3 as well (marker
-# cost, eight maze iterations, free of the guides): with the router's own pass-0 costs (no marker
-# cost, three maze iterations) run r25 rerouted 4,710 nets among fixed neighbours into 35,629
-# violations, from 9,428. Every pass 0 sweeps the whole block (1 h 50 min in r25), whatever it
-# routes; later passes skip workers without markers. The router's whole-block rip-up passes (1, 2 and 17)
-# are left out: on this block each takes over two hours (run r24's pass 1: 2 h 20 min at 12
-# threads).
+# before these passes. Pass 0 routes only the nets without wires (ripup mode 3) with the router's
+# own pass-0 costs and finds their markers; the later passes rip up and reroute only around
+# markers (ripup mode 0), with the router's own costs for its passes 3 to 16. A pass 0 with the
+# costs of pass 3 (marker cost, eight maze iterations, free of the guides) left 2,381,957
+# violations at 30% of the pass in run r27, where r25's pass 0 with its own costs had 11,852
+# there. Every pass 0 sweeps the whole block (1 h 50 min in r25), whatever it routes; later
+# passes skip workers without markers. The router's whole-block rip-up passes (1, 2 and 17) are
+# left out: on this block each takes over two hours (run r24's pass 1: 2 h 20 min at 12 threads).
 # Each pass: size offset maze_end_iter drc_cost marker_cost fixed_shape_cost marker_decay
 # ripup_mode follow_guide
 set route_shape_cost 8
 set route_marker_cost 32
-set route_passes [list [list 7 0 8 $route_shape_cost $route_marker_cost [expr {2 * $route_shape_cost}] 0.95 3 0]]
+set route_passes [list [list 7 0 3 $route_shape_cost 0 $route_shape_cost 0.95 3 1]]
 foreach {offset drc fixed} {0 1 2  -1 1 2  -2 1 2  -3 1 2  -4 1 2  -5 1 2  -6 1 2
                             0 2 3  -1 2 3  -2 2 3  -3 2 3  -4 2 3  -5 2 4  -6 2 4} {
     lappend route_passes [list 7 $offset 8 [expr {$drc * $route_shape_cost}] $route_marker_cost \
