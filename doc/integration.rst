@@ -289,15 +289,17 @@ Full scan uses 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 15
 holds the flops of the APB domain and shifts on ``apb_clk``, the others shift
 on ``clk``. The ASAP7 scan flop has only an inverted output, so a chain of odd
 parity gives out the complement of the bits shifted in. The chains are
-stitched by location, so their lengths can change from run to run.
+stitched by location and ordered again by clock leaf after the tree, so their lengths can
+change from run to run. The ECO stage adds delay cells on some chain links but changes no
+chain's order.
 
-=========  ===========  ==============  ======
-Chains     Clock        Length (r15)    Parity
-=========  ===========  ==============  ======
-0 to 5     ``clk``      1,489 flops     odd
-6 to 14    ``clk``      1,488 flops     even
-15         ``apb_clk``  102 flops       even
-=========  ===========  ==============  ======
+=======================  ===========  ==============  ======
+Chains                   Clock        Length (r24)    Parity
+=======================  ===========  ==============  ======
+0 to 8, 10, 11, 13, 14   ``clk``      1,498 flops     even
+9, 12                    ``clk``      1,497 flops     odd
+15                       ``apb_clk``  102 flops       even
+=======================  ===========  ==============  ======
 
 The tester shifts with ``scan_en`` and ``scan_mode`` high and both clocks at
 10 ns. ``scan_mode`` opens every clock gate. Both must be low in functional

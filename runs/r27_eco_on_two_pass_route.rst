@@ -102,5 +102,24 @@ own pass-0 costs had 11,852 at the same point::
    Completing 20% with 0 violations.
    Completing 30% with 2381957 violations.
 
-The route was stopped at 40% (1 h 2 min), and pass 0 is back at the router's own costs (three
-maze iterations, no marker cost, along the guides), which r25 ran.
+The route was stopped at 40% (1 h 2 min), and pass 0 went back to the router's own costs (three
+maze iterations, no marker cost, along the guides), which r25 ran. That route left 2,384,424
+violations at 30% as well, so the costs were not the cause, and it was stopped at 40%.
+
+The cause is in the ECO databases. ``drt::check_drc`` on one window of 15 x 15 um at
+(120, 85) um finds 3 markers on r24's ``6_2_route.odb`` and 9,386 on the clock session's
+database, which took up the wires of only 46 nets:
+
+::
+
+   3718 Rect Only
+   3063 Short        (among them M6 wires of net13400 across VDD and VSS)
+   1555 Min Area
+    431 Metal Spacing
+
+So the wires that the sessions keep were changed as well. Each session extracts its parasitics
+from the routed block and then writes the database; ``flow/finish.tcl`` writes its database
+before it extracts. The extraction's RC segment generation is the likely cause, which is not yet
+shown. The fix to try next is to extract in a session of its own that writes only the SPEF, and
+to leave the ECO sessions to read it. No ECO database is fit to route, and r24's route stays the
+best routed database.

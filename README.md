@@ -17,6 +17,14 @@ violations), fill, GDS, SPEF, the hand-off views and `signoff run` in both modes
 setup (-421.7 ps at SS), hold (-53.3 ps at FF), slew, clock port skew, DRC, LVS shorts and the
 routing check, as listed in `signoff/pending`.
 
+Three different attempts at a complete detailed route have missed on the present build machine,
+where each pass of the router over the block takes 1.3 to 2.3 hours: r15's single pass, r24's two
+passes after the grid, pin and placement changes of r18, and r25's repair passes on r24's route,
+with r26's larger layer adjustments giving only 15% fewer markers in the first pass. As the
+requirements provide, the routing, DRC and LVS rows therefore stay open with their best figures,
+the route stage ends after the router's two whole-block passes (r24: 9,428 violations), and the
+ECO stage, the hand-off views and the release go on from that database.
+
 Run r18 changed the power grid, the pins, the macro floorplan, placement and the tree from the
 causes that r15's reports gave, and meets setup at global route (+0.1 ps at SS after repair,
 against -314.5 ps in r17) with 19% less wire, no overflow and hold at -36.2 ps at FF
@@ -28,8 +36,10 @@ so that its wires can be timed (`runs/r24_two_pass_route.rst`). Run r25 took up 
 the nets that r24's markers name and rerouted them, which left more markers than before
 (`runs/r25_route_repair.rst`), and run r26 judges larger global-route adjustments on M2 to M4
 by the router's first pass: 15% fewer markers for 43.4 ps of setup at global route
-(`runs/r26_layer_adjustments.rst`). No run since r15 has finished its
-detailed route, so none has been checked by the sign-off command.
+(`runs/r26_layer_adjustments.rst`). Run r27 is the ECO stage's first run, on r24's route: a clock
+session at TT, a setup session at SS and a hold session at FF on the extracted parasitics, whose
+databases turned out unfit to route (`runs/r27_eco_on_two_pass_route.rst`).
+No run since r15 has been checked in full by the sign-off command.
 
 ## Targets and results
 
@@ -75,24 +85,20 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
 
 ## Open items
 
-- Detailed route. No run has ended its detailed route. Each pass over the whole block costs 1.3
-  to 2.3 hours on the present build machine at 12 threads, whatever it routes, and peaks at 46 to
-  48 GB. Run r24 took 1 h 21 min for pass 0 (50,791 violations, 40% of them M2 end-of-line
+- Detailed route. No run has ended its detailed route, and three different attempts have missed
+  (see the introduction). Each pass over the whole block costs 1.3 to 2.3 hours on the present
+  build machine at 12 threads, whatever it routes, and peaks at 46 to 49 GB whatever the thread
+  count; in r27 the router alone, without the timer, reached 48.8 GB at 20% of an incremental
+  pass. Run r24 took 1 h 21 min for pass 0 (50,791 violations, 40% of them M2 end-of-line
   keep-outs at the landings of the M1 pins) and 2 h 20 min for pass 1 (9,428 violations, gathered
   in the band between the north pins and the macro row) (`runs/r24_two_pass_route.rst`). A second
   router run on a routed block finds markers only where it routes, so on its own it reports a
-  clean route and changes nothing; the route is therefore split into the first two passes
-  (`flow/route.tcl`) and repair passes (`flow/route_repair.tcl`, `flow/route_passes.tcl`) that
-  first take up the wires of the nets named by the violation report. Run r25 did so on r24's
-  database: its pass 0 rerouted the 4,710 named nets in 1 h 50 min with the router's own pass-0
-  costs and left 35,629 violations, so the repair's pass 0 now takes marker costs (not yet run)
-  (`runs/r25_route_repair.rst`). The global route left M5 to M7 nearly empty while M2 and M3
-  carried 59.8% and 51.9% of their tracks; the adjustments on M2 to M4 are now 0.60, 0.50 and
-  0.30, which cut the M2 demand by 31% for 1.6% more wire in a trial on r24's tree database. In
-  run r26 they gave the router's first pass 15% fewer markers (43,197 against 50,791; M2
-  end-of-line keep-outs 16,998 against 20,088) in 1 h 17 min, but left setup at -60.6 ps at SS
-  after the global-route repair against r24's -17.2 ps (`runs/r26_layer_adjustments.rst`). DRC, LVS and the
-  routing check stay open, judged last on r15's one-pass route.
+  clean route and changes nothing. Run r25 took up the wires of the 4,710 nets named by r24's
+  markers and rerouted them around the wires that stand: pass 0 took 1 h 50 min and left 35,629
+  violations (`runs/r25_route_repair.rst`). Larger global-route adjustments on M2 to M4 (r26)
+  gave the first pass 15% fewer markers but cost 43.4 ps of setup at global route, so the
+  adjustments stay at r24's values (`runs/r26_layer_adjustments.rst`). DRC, LVS and the routing
+  check stay open, judged last on r15's one-pass route; r24's route has not had them.
 - Setup. Run r23 reads -17.2 ps at SS at global route after setup repair and the hold passes
   (TNS -0.16 ns), from `u_retpath.picked` into the write data of `banks[0].u_bank.u_low`. Its
   placement estimate and global route agree within 59.3 ps before repair (r18: 16.4 ps). The
@@ -105,16 +111,28 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   passes. At the banks' write data, chains at the endpoint cost 85.4 ps of setup (r20) and one
   path an endpoint a pass left -44.7 ps at FF (r21); r23 meets hold at +1.6 ps (worst of SS and
   FF, global-route parasitics) with 1,530 delay cells in the three passes. The ECO stage
-  (`flow/eco.tcl`, `make eco`: setup, slew and capacitance at SS, then hold at FF, each in a session
-  of its own on extracted parasitics, with an incremental route) is written but has not run yet.
+  (`flow/eco.tcl`, `make eco`) repairs on the extracted parasitics of the routed block, one corner
+  a session: clock slew at TT, setup, slew and capacitance at SS, hold at FF, and then
+  `flow/eco_route.tcl` routes the nets that the three sessions took up. On r24's route (r27) the
+  setup session reads -52.7 ps before and +0.9 ps after its repair, and the hold session -52.5
+  ps at FF before and +5.1 ps after 111 hold buffers, both estimated for the changed nets from
+  their placement. The databases that the sessions write are not fit to route: they hold
+  thousands of markers in a window where r24's has three (shorts, non-rectangular shapes and
+  minimum area on nets that the sessions did not touch), most likely from the extraction that
+  each session runs before it writes its database. The fix (extraction in a session of its own
+  that writes only the SPEF) has not run yet, so the ECO route and the sign-off run on its result
+  are still to come (`runs/r27_eco_on_two_pass_route.rst`).
 - Clocks. The port flops of each edge have a subtree of their own, and on r23's tree the 513
   port flops lie within 39.7 ps of their mean at placement parasitics (limit 62.5 ps). On r19's
   global route the clock pins' slew at TT reached 92.5 ps on 25 pins of two south-edge port
   nets, each a BUFx12f driving 12 to 15 spread flops (`make clock-reports`, against the 60 ps
-  limit). `flow/clock_split.tcl`, which splits such nets behind a copy of their driver, was run on
-  r24's tree database: on placement estimates the worst clock-pin slew is 39.3 ps at TT and 59.8
-  ps at SS, so it split nothing. The misses come with the routed clock wires, so the split belongs
-  in the ECO stage on extracted parasitics, where it has not run yet.
+  limit). `flow/clock_split.tcl` splits such leaf nets behind a copy of their driver. On r24's
+  tree database with placement estimates it split nothing, since the misses come with the routed
+  clock wires. In the ECO stage's clock session on r24's extracted parasitics (r27) it split the
+  two south-edge port nets (12 and 15 sinks, 64.4 and 79.7 ps at TT); the moved halves then
+  hang on the long input wire of the copy, which left hold at -17.2 ps at TT and -27.2 ps at SS
+  (estimated) on paths between the port registers and their neighbours, for the hold session to
+  repair.
 - The walker's pick loop (link register file read, W4 terms, landed lookup and arbiter) and the
   allocator's `free_odd` and `free_even` loop keep their one-cycle paths. They meet at global route
   in r18 and r19 within 2 ps.
