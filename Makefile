@@ -10,6 +10,9 @@ ROUTE_THREADS ?= 12
 ROUTE_END_ITER ?=
 # repair passes of a trial after them (flow/route_passes.tcl): empty for all 15 of its table
 ROUTE_REPAIR_PASSES ?=
+# last pass of the ECO route (flow/route_passes.tcl), counted from 0: pass 0 routes the nets that
+# the ECO sessions took up; a repair pass around the route's 9,428 markers took over an hour (r25)
+ECO_ROUTE_LAST_PASS ?= 0
 LOGS    := $(BUILD)/logs
 SIGNOFF := build/signoff
 # CI checks the floorplan, scan and constraints on a plain global placement, without the pin
@@ -56,7 +59,8 @@ $(eval $(call inputs,6_1_grt,flow/grt.tcl $(CONSTRAINTS) $(SETTINGS),$(THREADS))
 $(eval $(call inputs,6_2_route,flow/route.tcl $(SETTINGS),$(ROUTE_END_ITER) $(ROUTE_THREADS)))
 $(eval $(call inputs,6_2_2_route_repair,flow/route_repair.tcl flow/route_passes.tcl $(SETTINGS),$(ROUTE_REPAIR_PASSES) $(ROUTE_THREADS)))
 $(eval $(call inputs,6_3_eco,flow/eco.tcl flow/clock_split.tcl $(CONSTRAINTS) $(SETTINGS),$(THREADS)))
-$(eval $(call inputs,6_5_eco_route,flow/eco_route.tcl flow/route_passes.tcl $(SETTINGS),$(ROUTE_THREADS)))
+$(eval $(call inputs,6_3_extract,flow/extract.tcl $(SETTINGS),$(THREADS)))
+$(eval $(call inputs,6_5_eco_route,flow/eco_route.tcl flow/route_passes.tcl $(SETTINGS),$(ECO_ROUTE_LAST_PASS) $(ROUTE_THREADS)))
 $(eval $(call inputs,7_finish,flow/finish.tcl $(SETTINGS),$(THREADS)))
 $(eval $(call inputs,8_views,flow/views.tcl constraints/dci_func.sdc constraints/dci_shift.sdc constraints/dci.sdc $(SETTINGS)))
 $(eval $(call inputs,8_abstract,flow/abstract.tcl $(SETTINGS)))
@@ -139,18 +143,22 @@ $(BUILD)/6_2_2_route_repair.odb: $(BUILD)/6_2_route.odb $(STAMPS)/6_2_2_route_re
 	    ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route_repair.tcl)
 
 # repair on the extracted parasitics of the routed block, one corner a session, then one
-# incremental route of the nets that the three sessions changed
-$(BUILD)/6_3_eco_clock.odb: $(BUILD)/6_2_route.odb $(STAMPS)/6_3_eco
-	$(call stage,6_3_eco_clock,ECO_CORNER=typical ECO_NAME=eco_clock INPUT=$< OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
+# incremental route of the nets that the three sessions changed; each session reads its input's
+# parasitics, extracted in a session that writes no database (flow/extract.tcl gives the reason)
+$(BUILD)/%_rc.spef: $(BUILD)/%.odb $(STAMPS)/6_3_extract
+	$(call stage,$*_extract,INPUT=$< SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
-$(BUILD)/6_3_eco_setup.odb: $(BUILD)/6_3_eco_clock.odb $(STAMPS)/6_3_eco
-	$(call stage,6_3_eco_setup,ECO_CORNER=slow ECO_NAME=eco_setup INPUT=$< OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
+$(BUILD)/6_3_eco_clock.odb: $(BUILD)/6_2_route.odb $(BUILD)/6_2_route_rc.spef $(STAMPS)/6_3_eco
+	$(call stage,6_3_eco_clock,ECO_CORNER=typical ECO_NAME=eco_clock INPUT=$< SPEF=$(word 2,$^) OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/6_4_eco_hold.odb: $(BUILD)/6_3_eco_setup.odb $(STAMPS)/6_3_eco
-	$(call stage,6_4_eco_hold,ECO_CORNER=fast ECO_NAME=eco_hold INPUT=$< OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
+$(BUILD)/6_3_eco_setup.odb: $(BUILD)/6_3_eco_clock.odb $(BUILD)/6_3_eco_clock_rc.spef $(STAMPS)/6_3_eco
+	$(call stage,6_3_eco_setup,ECO_CORNER=slow ECO_NAME=eco_setup INPUT=$< SPEF=$(word 2,$^) OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/6_4_eco_hold.odb: $(BUILD)/6_3_eco_setup.odb $(BUILD)/6_3_eco_setup_rc.spef $(STAMPS)/6_3_eco
+	$(call stage,6_4_eco_hold,ECO_CORNER=fast ECO_NAME=eco_hold INPUT=$< SPEF=$(word 2,$^) OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/6_5_eco_route.odb: $(BUILD)/6_4_eco_hold.odb $(STAMPS)/6_5_eco_route
-	$(call stage,6_5_eco_route,INPUT=$< OUTPUT=$@ openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl)
+	$(call stage,6_5_eco_route,INPUT=$< OUTPUT=$@ ECO_ROUTE_LAST_PASS=$(ECO_ROUTE_LAST_PASS) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl)
 
 # fill, final netlist, DEF and parasitics
 $(BUILD)/7_final.odb: $(BUILD)/6_5_eco_route.odb $(STAMPS)/7_finish

@@ -11,14 +11,12 @@ kit_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# parasitics of the routed wires, read back from SPEF, since extract_parasitics alone leaves the
-# timer without them (a first run timed r24's block 114 ps off sign-off's hold); the nets that the
-# repair changes are estimated from their placement until the route
+# parasitics of the routed wires from flow/extract.tcl, read back from SPEF, since
+# extract_parasitics alone leaves the timer without them (a first run timed r24's block 114 ps off
+# sign-off's hold) and a database written after it in the same session is not fit to route; the
+# nets without wires, and those that the repair changes, are estimated from their placement
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/${name}_before.spef
-read_spef $build/${name}_before.spef
+read_spef $::env(SPEF)
 report_checks -path_delay min_max -group_path_count 10 -sort_by_slack -digits 1 > $reports/${name}_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical_before.txt
 

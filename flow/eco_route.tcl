@@ -15,7 +15,8 @@ foreach net [$block getNets] {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr taken }
 }
 puts "eco route: $taken signal nets without wires"
-set violations [route_passes eco_route 7 0 "$taken signal nets without wires after the ECO sessions"]
+set violations [route_passes eco_route $::env(ECO_ROUTE_LAST_PASS) 0 \
+    "$taken signal nets without wires after the ECO sessions, passes 0 to $::env(ECO_ROUTE_LAST_PASS)"]
 check_antennas -report_file $reports/eco_route_antennas.txt
 
 set file [open $reports/eco_route_figures.txt w]

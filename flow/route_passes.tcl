@@ -3,10 +3,10 @@
 # routed; it finds markers only where it routes, so the wires of the nets to repair are taken up
 # before these passes. Pass 0 routes only the nets without wires (ripup mode 3) with the router's
 # own pass-0 costs and finds their markers; the later passes rip up and reroute only around
-# markers (ripup mode 0), with the router's own costs for its passes 3 to 16. A pass 0 with the
-# costs of pass 3 (marker cost, eight maze iterations, free of the guides) left 2,381,957
-# violations at 30% of the pass in run r27, where r25's pass 0 with its own costs had 11,852
-# there. Every pass 0 sweeps the whole block (1 h 50 min in r25), whatever it routes; later
+# markers (ripup mode 0), with the router's own costs for its passes 3 to 16. Run r27's pass 0
+# went past 2.38 million violations at 30% with either set of costs, on databases that the
+# extraction had damaged (flow/extract.tcl), so it tells nothing about the costs; r25's pass 0
+# with the router's own costs had 11,852 there. Every pass 0 sweeps the whole block (1 h 50 min in r25), whatever it routes; later
 # passes skip workers without markers. The router's whole-block rip-up passes (1, 2 and 17) are
 # left out: on this block each takes over two hours (run r24's pass 1: 2 h 20 min at 12 threads).
 # Each pass: size offset maze_end_iter drc_cost marker_cost fixed_shape_cost marker_decay
