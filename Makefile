@@ -155,7 +155,7 @@ $(BUILD)/6_3_eco_setup.odb: $(BUILD)/6_3_eco_clock.odb $(BUILD)/6_3_eco_clock_rc
 	$(call stage,6_3_eco_setup,ECO_CORNER=slow ECO_NAME=eco_setup INPUT=$< SPEF=$(word 2,$^) OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/6_4_eco_hold.odb: $(BUILD)/6_3_eco_setup.odb $(BUILD)/6_3_eco_setup_rc.spef $(STAMPS)/6_3_eco
-	$(call stage,6_4_eco_hold,ECO_CORNER=fast ECO_NAME=eco_hold INPUT=$< SPEF=$(word 2,$^) OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
+	$(call stage,6_4_eco_hold,ECO_CORNER="fast slow" ECO_NAME=eco_hold INPUT=$< SPEF=$(word 2,$^) OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/6_5_eco_route.odb: $(BUILD)/6_4_eco_hold.odb $(STAMPS)/6_5_eco_route
 	$(call stage,6_5_eco_route,INPUT=$< OUTPUT=$@ ECO_ROUTE_LAST_PASS=$(ECO_ROUTE_LAST_PASS) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl)

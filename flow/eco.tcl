@@ -1,8 +1,12 @@
 source flow/settings.tcl
-set corner $::env(ECO_CORNER)
+# the first corner is the one repaired: clock slew at TT, setup at SS, hold at FF, as sign-off
+# judges them; the hold session loads SS as well, so that its buffers keep the setup at SS (in
+# run r28 the hold session at FF alone put buffers on the banks' write data, and sign-off then
+# read -44.9 ps of setup at SS there, where the setup session had estimated +0.9 ps)
+set corners $::env(ECO_CORNER)
+set corner [lindex $corners 0]
 set name $::env(ECO_NAME)
-# one corner a session, as sign-off judges them: clock slew at TT, setup at SS, hold at FF
-read_libs $corner
+read_libs $corners
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -16,7 +20,12 @@ set block [ord::get_db_block]
 # sign-off's hold) and a database written after it in the same session is not fit to route; the
 # nets without wires, and those that the repair changes, are estimated from their placement
 estimate_parasitics -placement
-read_spef $::env(SPEF)
+if {[llength $corners] == 1} {
+    read_spef $::env(SPEF)
+} else {
+    # the kit has one set of extraction rules, so every corner reads the same file
+    foreach c $corners { read_spef -corner $c $::env(SPEF) }
+}
 report_checks -path_delay min_max -group_path_count 10 -sort_by_slack -digits 1 > $reports/${name}_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical_before.txt
 
@@ -89,7 +98,7 @@ global_route -end_incremental
 puts "eco $name: $changed cells new, resized or moved, [dict size $nets] nets routed again"
 
 set file [open $reports/${name}_figures.txt w]
-puts $file "corner $corner"
+puts $file "corners $corners"
 puts $file "changed_cells $changed"
 puts $file "rerouted_nets [dict size $nets]"
 puts $file "wns_ps_estimated [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
