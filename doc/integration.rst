@@ -7,10 +7,12 @@ repository, with its signal pins on M4 and M5 at the die edge, its own routing
 on M1 to M7 and a supply mesh on M8 and M9. The ports and their rules are
 specified in the `interface <interface.rst>`__ chapter.
 
-The block is not signed off yet. Figures marked r15 come from run r15 (RTL
-9ed5f92, flow 52f7808), the first routed block, whose database misses setup and
-hold and has not finished detailed routing (``runs/r15_first_routed_block.rst``).
-The final run will replace every one of them.
+The block is not signed off yet. Figures marked r28 come from run r28 (RTL
+fc22f87, flow c564570): r24's two detailed-route passes, the ECO stage and the
+route of the nets it changed, whose database misses setup by 44.9 ps at SS and
+has not finished detailed routing (``runs/r28_eco_route_and_signoff.rst``).
+Figures marked r15 come from run r15 (RTL 9ed5f92, flow 52f7808), the first
+routed block. The final run will replace every one of them.
 
 Hand-off views
 --------------
@@ -62,21 +64,22 @@ Pins
 ~~~~
 
 ======================  =====  =====  ===================  ====
-Interface               Edge   Layer  Span (run r15)       Pins
+Interface               Edge   Layer  Span (run r28)       Pins
 ======================  =====  =====  ===================  ====
-read tags               north  M5     x 66.01 to 68.99     32
-read return             north  M5     x 151.55 to 180.06   298
-fetch requests          west   M4     y 104.60 to 105.76   13
-``clk``, ``rst_n``      west   M4     y 94.91 to 95.00     2
-scan                    west   M4     y 63.61 to 66.78     34
-descriptor output       south  M5     x 123.23 to 136.48   139
-occupancy events        south  M5     x 215.48 to 216.83   15
-APB                     east   M4     y 85.12 to 92.99     83
+read tags               north  M5     x 7.31 to 68.08      32
+read return             north  M5     x 74.56 to 256.91    298
+fetch requests          west   M4     y 107.34 to 176.70   13
+``clk``, ``rst_n``      west   M4     y 80.94 to 90.35     2
+scan                    west   M4     y 11.29 to 66.01     34
+descriptor output       south  M5     x 27.85 to 209.53    139
+occupancy events        south  M5     x 216.54 to 248.22   15
+APB                     east   M4     y 39.32 to 150.73    83
 ======================  =====  =====  ===================  ====
 
 Every pin is 0.024 um wide and reaches 0.084 um into the block. The spans
-above are those of run r15, where each group was packed at two tracks apart.
-From run r18 on, each group is spread evenly over the share of its edge that
+above are those of run r28, from its ``dci.pins``; in run r15 each group was
+packed at two tracks apart (read return over x 151.55 to 180.06 um). From run
+r18 on, each group is spread evenly over the share of its edge that
 the floorplan gives it (north: read tags 2 to 26% and read return 28 to 98% of
 the edge from the west; west: fetch 55 to 95%, ``clk`` and ``rst_n`` 40 to 50%,
 scan 5 to 35% from the south; south: descriptor output 10 to 80% and
@@ -131,16 +134,16 @@ that the Liberty views give as their minimum and maximum clock tree path. Both
 are rising-edge figures from the pin to a register or macro clock pin, without
 the block's derate. The latest arrival of ``clk`` is at the clock pins of the
 descriptor macros. With the block's 5% derate (``reports/views_ss.txt`` and
-``views_ff.txt``) ``clk`` spreads from 400.1 to 630.2 ps at SS and from 260.9
-to 423.0 ps at FF.
+``views_ff.txt``) ``clk`` spreads from 421.4 to 644.8 ps at SS and from 258.9
+to 396.6 ps at FF in run r28 (r15: 400.1 to 630.2 ps and 260.9 to 423.0 ps).
 
 ============  ======  =================  =================  ========
 Clock         Corner  Minimum (ps)       Maximum (ps)       Run
 ============  ======  =================  =================  ========
-``clk``       SS      421.2              600.2              r15
-``clk``       FF      274.6              402.8              r15
-``apb_clk``   SS      46.7               53.9               r15
-``apb_clk``   FF      29.7               34.8               r15
+``clk``       SS      443.6              614.1              r28
+``clk``       FF      272.6              377.7              r28
+``apb_clk``   SS      49.9               58.3               r28
+``apb_clk``   FF      32.0               38.1               r28
 ============  ======  =================  =================  ========
 
 Ports and their registers
@@ -236,15 +239,16 @@ the M9 straps of their net at every crossing. The chip joins them with its own
 M9 laid on the block's M9 straps. Between the straps the block draws nothing on
 M8 and M9.
 
-In run r15 the static drop inside the block was 1.05% on ``VDD`` and 1.04% on
-``VSS`` (7.4 mV, at the link register file ``u_link0``), with the supply applied
-over the whole length of the M9 straps and 99.98 mW for the block, the memory
-macros at their stated 3.0 mW for a 256x64 SRAM and 2.0 mW for a 128x64
-register file. The figure is an estimate, since the macros have no power
-model. The chip's limit is 3% per rail, and the drop in the chip's grid up to
-the block's pins adds to the block's own. At the block's present figure the
-chip's grid may therefore drop at most 1.95% on ``VDD`` and 1.96% on ``VSS``
-up to the pins of each instance.
+In run r28 the static drop inside the block was 2.55% on ``VDD`` and 2.56% on
+``VSS`` (17.9 mV, at the link register file ``u_list.u_link0``), with the
+supply applied at the block's 24 M9 pin shapes of each net and 98.7 mW for the
+block, the memory macros at their stated 3.0 mW for a 256x64 SRAM and 2.0 mW
+for a 128x64 register file. The figure is an estimate, since the macros have no
+power model. Run r15, on the grid before run r18 with M5 straps at a quarter
+of the present pitch, read 1.05% and 1.04%. The chip's limit is 3% per rail,
+and the drop in the chip's grid up to the block's pins adds to the block's own.
+At the block's present figure the chip's grid may therefore drop at most 0.45%
+on ``VDD`` and 0.44% on ``VSS`` up to the pins of each instance.
 
 M7 reservation
 --------------
@@ -278,7 +282,7 @@ as routed wires laid down before its global route.
 ``make check-m7`` checks that no M7 shape of the routed block comes within
 0.048 um of a reserved track's centre line, and ``make check-m7-abstract``
 that the abstract leaves the same room and still covers every M7 shape of the
-routed block. Both passed on run r15's database and its abstract. Both judge
+routed block. Both passed on run r28's database and its abstract. Both judge
 by the layer's minimum spacing, and neither checks the end-of-line rules of M7
 where a wire of the block ends beside a reserved track.
 

@@ -119,7 +119,27 @@ database, which took up the wires of only 46 nets:
 
 So the wires that the sessions keep were changed as well. Each session extracts its parasitics
 from the routed block and then writes the database; ``flow/finish.tcl`` writes its database
-before it extracts. The extraction's RC segment generation is the likely cause, which is not yet
-shown. The fix to try next is to extract in a session of its own that writes only the SPEF, and
-to leave the ECO sessions to read it. No ECO database is fit to route, and r24's route stays the
-best routed database.
+before it extracts. The fix was to extract in a session of its own that writes only the SPEF, and
+to leave the ECO sessions to read it. No database of this run is fit to route, and r24's route
+stays the best routed database.
+
+The cause, shown afterwards
+---------------------------
+
+Two sessions on r24's ``6_2_route.odb`` wrote a database each, and ``drt::check_drc`` read the
+same window (120, 85)-(135, 100) um on both (the window's count on r24 itself is 5 markers at 3
+places; the 3 above counts places):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session before ``write_db``
+     - markers in the window
+   * - ``extract_parasitics`` alone
+     - 9,386 (Rect Only 3,718, Short 3,063, Min Area 1,555, Metal Spacing 431, and 619 of end-of-line, corner and enclosure rules)
+   * - placement estimate, ``global_route -start_incremental`` and ``-end_incremental``
+     - 5, as r24
+
+The extraction alone gives the clock session's figure to the marker, so it is the cause. Commit
+c564570 moves it into ``flow/extract.tcl``, a session that writes only the SPEF, and run r28
+goes on from there.

@@ -303,7 +303,7 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - global route 3,496; pin access 493, pass 0 4,592, stage 5,226 (12 threads)
    * - r27
      - flow of fd9400e (ECO stage), RTL fc22f87, on r24's two-pass database; 8 threads, route at 12
-     - ECO sessions at TT, SS and FF; their databases hold thousands of markers in a window where r24's holds 3, so the route of their 803 nets was stopped at 40% of pass 0
+     - ECO sessions at TT, SS and FF; their databases hold thousands of markers in a window where r24's holds 5 (from the extraction before each write, shown afterwards), so the route of their 803 nets was stopped at 40% of pass 0
      - -52.7 before the setup session, +0.9 after it (estimated for the changed nets)
      - -1.76 before; 0 after (estimated)
      - -52.5 at FF before the hold session, +5.1 after it (estimated)
@@ -311,6 +311,16 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - 2,384,424 at 30% of the ECO route's pass 0
      - as r24, with 2 clock buffers, 26 cells swapped to SLVT, 26 buffers and 111 hold buffers added
      - clock session 391, setup session 628, hold session 424 (8 threads)
+   * - r28
+     - flow of c564570 (extraction in a session of its own), RTL fc22f87, on r24's two-pass database; 8 threads, route at 12
+     - ECO sessions, ECO route pass 0, finish, views, own checks and ``signoff run`` (all layout and timing classes); setup missed because the hold session at FF alone buffered the banks' write data
+     - -44.9 at SS, 39 endpoints (sign-off); the hold session's database read -45.7 estimated
+     - -0.42 (sign-off)
+     - met at SS, TT and FF in both modes (sign-off)
+     - 0
+     - 20,249 after the ECO route's pass 0; sign-off's routing check 10,807 markers, 1,653 shorts, no open
+     - 149,588 cells, 350 SLVT; 1,269,998 um of routed wire
+     - extractions 156, 152, 149; clock session 222, setup 350, hold 256; ECO route 6,427 (pass 0 5,559); finish 193; views 783, GDS 37; sign-off timing 3,888, layout 2,607, routing 3,766
 
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
@@ -321,4 +331,5 @@ Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `
 `r18 <r18_grid_pins_placement.rst>`__, `r19 <r19_registered_updates_to_global_route.rst>`__,
 `r20 <r20_hold_at_global_route.rst>`__, `r21 <r21_hold_branches.rst>`__, `r22 <r22_hold_paths_crash.rst>`__,
 `r23 <r23_clean_build_to_global_route.rst>`__, `r24 <r24_two_pass_route.rst>`__, `r25 <r25_route_repair.rst>`__,
-`r26 <r26_layer_adjustments.rst>`__, `r27 <r27_eco_on_two_pass_route.rst>`__.
+`r26 <r26_layer_adjustments.rst>`__, `r27 <r27_eco_on_two_pass_route.rst>`__,
+`r28 <r28_eco_route_and_signoff.rst>`__.

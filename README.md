@@ -6,16 +6,17 @@ the DMA read engine, puts the descriptors that return out of order back in ring 
 at a pace set by the consumer's occupancy events. It is one flat hardened block, `dci`, on ASAP7 at
 800 MHz, with eight 256x64 SRAM macros and four 128x64 register files. The chip carries four instances.
 
-![routed block, run r15](runs/r15_routed.png)
+![routed block, run r28](runs/r28_routed.png)
 
 The block is not signed off. The RTL of commit e2c5088 was frozen with a core of 261.36 x 187.92 um
 (die 263.52 x 190.08 um), fixed from its synthesized area at 52% utilization and 1.4:1. Since then
 the RTL has changed only for reasons given by run reports, and the outline has stayed fixed. The
-setup, hold, slew and clock rows of the table below come from run r24's sign-off timing of its
-two-pass route, the rest from run r15, the last full sign-off run: one detailed-route pass (68,577 router
-violations), fill, GDS, SPEF, the hand-off views and `signoff run` in both modes, which fails on
-setup (-421.7 ps at SS), hold (-53.3 ps at FF), slew, clock port skew, DRC, LVS shorts and the
-routing check, as listed in `signoff/pending`.
+layout and timing rows of the table below come from run r28: r24's two-pass route, the ECO stage
+(clock slew at TT, setup at SS, hold at FF on the extracted parasitics) and the ECO route of the
+nets it changed, finish, the hand-off views, the project's own checks and `signoff run` with every
+layout and timing class, on the flow of commit c564570. It fails on setup (-44.9 ps at SS), slew
+(16 pins), clock port skew and clock slew, DRC, LVS shorts and the routing check, as listed in
+`signoff/pending`; hold is met at every corner, and IR drop, grid, macros and placement pass.
 
 Three different attempts at a complete detailed route have missed on the present build machine,
 where each pass of the router over the block takes 1.3 to 2.3 hours: r15's single pass, r24's two
@@ -38,8 +39,11 @@ the nets that r24's markers name and rerouted them, which left more markers than
 by the router's first pass: 15% fewer markers for 43.4 ps of setup at global route
 (`runs/r26_layer_adjustments.rst`). Run r27 is the ECO stage's first run, on r24's route: a clock
 session at TT, a setup session at SS and a hold session at FF on the extracted parasitics, whose
-databases turned out unfit to route (`runs/r27_eco_on_two_pass_route.rst`).
-No run since r15 has been checked in full by the sign-off command.
+databases turned out unfit to route, since the extraction before each write changes the wires
+(`runs/r27_eco_on_two_pass_route.rst`). Run r28 repeats it with the extraction in a session of its
+own, routes the 803 changed nets and runs sign-off on the result
+(`runs/r28_eco_route_and_signoff.rst`). The bench, mutant and coverage rows come from CI runs;
+no single build has yet been judged by every class of the sign-off command.
 
 ## Targets and results
 
@@ -60,23 +64,23 @@ so those figures are estimates.
 | mutants caught | 85% of all, 70% of control | 27 of 30, 19 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 100% lines (849 of 849), 99.67% branches (299 of 300) | signoff `coverage` |
 | standard cells at synthesis | first estimate about 49,000; corrected plan 130,000 | 128,564 (121,843 logic cells), 22,570 flops | r19 synthesis (RTL of fc22f87); r13: 128,445 |
-| setup at SS, functional mode | WNS 0 | -52.7 ps, TNS -1.78 ns, 95 endpoints, on routed parasitics after two detailed-route passes without the ECO stage (shift mode meets setup); r15: -421.7 ps | r24 `signoff run --only slack,clocks,electrical` |
-| hold at SS and FF, propagated clocks | 0 | -15.8 ps at FF in both modes (13 endpoints, pool entries into the bank macros' write data), met at SS and TT, on routed parasitics without the ECO stage; r15: -53.3 ps | r24 `signoff run --only slack,clocks,electrical` |
-| utilization | 52% at the floorplan | 50.9% from the synthesized area (r10), 59.2% after routing | r15 `make check-physical` |
-| SLVT share | at most 28% of cells | 1.34% (2,019 of 150,294 cells) | r15 `make check-physical` |
-| slew and capacitance | the cells' Liberty limits | 108 pins over the 320 ps slew limit at SS (worst 367.3 ps), 1 at TT, without the ECO stage; r15: 2,191 | r24 `signoff run --only slack,clocks,electrical` |
+| setup at SS, functional mode | WNS 0 | -44.9 ps, TNS -0.42 ns, 39 endpoints, from `u_retpath.picked` into the write data of `banks[1].u_bank.u_low` (estimate: through the macros' typical views), after the ECO stage and its route; shift mode meets setup; r24 without the ECO stage: -52.7 ps | r28 `signoff run`, timing classes |
+| hold at SS and FF, propagated clocks | 0 | met at SS, TT and FF in both modes, after the ECO stage's 111 hold buffers at FF; r24: -15.8 ps at FF | r28 `signoff run`, timing classes |
+| utilization | 52% at the floorplan | 50.9% from the synthesized area (r10), 58.6% after routing | r28 `signoff run`, placement |
+| SLVT share | at most 28% of cells | 0.23% (350 of 149,588 cells) | r28 `make check-physical` |
+| slew and capacitance | the cells' Liberty limits | 16 pins over the 320 ps slew limit at SS (worst 340.2 ps), capacitance met; r24: 108 pins | r28 `signoff run`, timing classes |
 | port budgets, drivers, loads, exceptions | the locked limits | pass | `signoff run --early` on r10's global placement |
 | floorplan and scan targets | pins by edge, mirrored bank pairs, keep-outs, 16 chains, M7 reservation blockages, frozen outline | pass | `make check-floorplan` on r10's global placement |
 | no 256x128 view | none in netlists, databases or settings | pass | `make check-no-256x128` |
-| scan shift through every chain | 16 chains | pass on the final netlist of r15, in the order re-made after the tree; pass on r18's global route through its 473 scan link buffers, 22,428 flops in 1,553 cycles | r15 `make scan-sim-final`; r18 `scripts/scan_shift_sim` |
-| static IR drop | at most 3% per rail | 1.05% on VDD, 1.04% on VSS (estimate: the macros' power is their stated figure) | r15 sign-off run |
-| DRC | the kit's deck, no class of error beyond a stock block's | 18 of 21 judged rules fail on 108 of 540 windows (M4.AUX.3 681, M4.S.1 482, M4.S.2 398 markers) | r15 sign-off run |
-| routing rules | the technology LEF's rules, no open or short | 39 of 43 items fail, 59,055 markers and 7,709 shorts; no net open | r15 sign-off run |
-| LVS | every pin on its net | 3,727 shorts, from the router's 9,951 short violations | r15 sign-off run |
-| routed M7 reservation | no M7 shape on a reserved track | pass, 0 shapes on the 1,373 reserved tracks | r15 `make check-m7` |
-| four-state simulation | no control output unknown after reset | pass | r15 `make four-state` |
-| clock port skew and clock slew | 62.5 ps at port registers, 60 ps slew | port skew 63.2 ps at SS (1 of 542 port registers), clock slew 79.7 ps at TT on 25 pins at the south-edge port registers, without the ECO stage; r15: 87.4 ps and 106.7 ps on 117 pins | r24 `signoff run --only slack,clocks,electrical` |
-| clock tree at SS, routed | (reported) | flop insertion delay 576.6 to 743.1 ps, skew 166.5 ps; macro clock pins 620.0 to 743.2 ps | r15 `make check-physical` |
+| scan shift through every chain | 16 chains | pass on the final netlist, 22,570 flops in 1,562 cycles, in the order re-made after the tree | r28 `make scan-sim-final` |
+| static IR drop | at most 3% per rail | 2.55% on VDD, 2.56% on VSS (17.9 mV at `u_list.u_link0`, 98.7 mW; estimate: the macros' power is their stated figure); r15 on the denser grid before r18: 1.05% | r28 `signoff run`, layout classes |
+| DRC | the kit's deck, no class of error beyond a stock block's | 9 judged rules fail with 185 markers on 108 of 540 windows (M4.S.2 92, M4.AUX.3 32, V4.S 20); r15: 18 of 21 rules | r28 `signoff run`, layout classes |
+| routing rules | the technology LEF's rules, no open or short | 29 of 33 items fail, 10,807 markers and 1,653 shorts; no net open; r15: 59,055 markers | r28 `signoff run --only routing` |
+| LVS | every pin on its net | 582 shorts, one of them between VDD and VSS; r15: 3,727 | r28 `signoff run`, layout classes |
+| routed M7 reservation | no M7 shape on a reserved track | pass, 0 shapes on the 1,373 reserved tracks, on the layout and on the abstract | r28 `make check-m7`, `make check-m7-abstract` |
+| four-state simulation | no control output unknown after reset | pass | r28 `make four-state` |
+| clock port skew and clock slew | 62.5 ps at port registers, 60 ps slew | port skew 63.2 ps at SS (1 of 542 port registers); clock slew 158.1 ps at TT on 6 pins at south-edge port registers after the ECO clock split; r24: 63.2 ps and 79.7 ps on 25 pins | r28 `signoff run`, timing classes |
+| clock tree at SS, routed | (reported) | flop insertion delay 506.3 to 660.8 ps; macro clock pins 544.9 to 630.0 ps | r28 `make check-physical` |
 
 The write-queue depth is 2 by default, the smallest accepted, which gives the fewest cells. The
 first estimate of about 49,000 cells left out most of the per-slot and per-queue logic and the
@@ -97,8 +101,10 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   markers and rerouted them around the wires that stand: pass 0 took 1 h 50 min and left 35,629
   violations (`runs/r25_route_repair.rst`). Larger global-route adjustments on M2 to M4 (r26)
   gave the first pass 15% fewer markers but cost 43.4 ps of setup at global route, so the
-  adjustments stay at r24's values (`runs/r26_layer_adjustments.rst`). DRC, LVS and the routing
-  check stay open, judged last on r15's one-pass route; r24's route has not had them.
+  adjustments stay at r24's values (`runs/r26_layer_adjustments.rst`). The ECO route of r28 routed
+  803 nets in one pass 0 (1 h 47 min, 20,249 violations, 4,317 of them M1 spacing of clock nets that
+  the router, unlike sign-off, holds to their non-default rule), and DRC, LVS and the routing check
+  stay open on that route (`runs/r28_eco_route_and_signoff.rst`).
 - Setup. Run r23 reads -17.2 ps at SS at global route after setup repair and the hold passes
   (TNS -0.16 ns), from `u_retpath.picked` into the write data of `banks[0].u_bank.u_low`. Its
   placement estimate and global route agree within 59.3 ps before repair (r18: 16.4 ps). The
@@ -116,12 +122,13 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   `flow/eco_route.tcl` routes the nets that the three sessions took up. On r24's route (r27) the
   setup session reads -52.7 ps before and +0.9 ps after its repair, and the hold session -52.5
   ps at FF before and +5.1 ps after 111 hold buffers, both estimated for the changed nets from
-  their placement. The databases that the sessions write are not fit to route: they hold
-  thousands of markers in a window where r24's has three (shorts, non-rectangular shapes and
-  minimum area on nets that the sessions did not touch), most likely from the extraction that
-  each session runs before it writes its database. The fix (extraction in a session of its own
-  that writes only the SPEF) has not run yet, so the ECO route and the sign-off run on its result
-  are still to come (`runs/r27_eco_on_two_pass_route.rst`).
+  their placement. In r27 the databases that the sessions wrote were not fit to route, since
+  `extract_parasitics` changes the wires before the write; `flow/extract.tcl` now extracts in a
+  session that writes only the SPEF. In r28 sign-off meets hold at every corner after the ECO
+  route, but reads -44.9 ps of setup at SS: the hold session at FF alone buffered the banks' write
+  data, which took the setup session's +0.9 ps to -45.7 ps (estimated). The hold session now loads
+  SS beside FF and estimates -2.4 ps of setup with hold at +5.1 ps; that change has not been routed
+  yet (`runs/r28_eco_route_and_signoff.rst`).
 - Clocks. The port flops of each edge have a subtree of their own, and on r23's tree the 513
   port flops lie within 39.7 ps of their mean at placement parasitics (limit 62.5 ps). On r19's
   global route the clock pins' slew at TT reached 92.5 ps on 25 pins of two south-edge port
@@ -132,7 +139,9 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   two south-edge port nets (12 and 15 sinks, 64.4 and 79.7 ps at TT); the moved halves then
   hang on the long input wire of the copy, which left hold at -17.2 ps at TT and -27.2 ps at SS
   (estimated) on paths between the port registers and their neighbours, for the hold session to
-  repair.
+  repair. After the route (r28) sign-off reads 158.1 ps of clock slew at TT on 6 of those pins, the
+  worst at `count_release`, where the placement estimate had read under 55 ps; the routed nets of
+  the split have not been traced yet.
 - The walker's pick loop (link register file read, W4 terms, landed lookup and arbiter) and the
   allocator's `free_odd` and `free_even` loop keep their one-cycle paths. They meet at global route
   in r18 and r19 within 2 ps.
@@ -184,7 +193,7 @@ ASAP7 platform under `$FLOW_HOME`. The Murphi models need Debian's `rumur` packa
 | `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through global placement, `signoff run --early` on that database, the floorplan and scan check and the 256x128 check, with the failing case of each own check |
 | `make kit` | run-time copy of the ASAP7 platform under `build/kit`, without the 256x128 SRAM view |
 | `make synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place` | the flow stages through placement, each saving a database under `build/dci` |
-| `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | clock tree with the hold stages, global route, detailed route (the router's two whole-block passes), repair on extracted parasitics one corner a session (clock slew at TT, setup at SS, hold at FF) with one incremental route at the end, fill with netlist, DEF and SPEF, and the GDS |
+| `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | clock tree with the hold stages, global route, detailed route (the router's two whole-block passes), repair on extracted parasitics one corner a session (clock slew at TT, setup at SS, hold at FF with SS loaded), each reading its input's extraction from a session that writes no database, with one incremental route at the end (pass 0 only, `ECO_ROUTE_LAST_PASS`), fill with netlist, DEF and SPEF, and the GDS |
 | `make route-repair` | a trial outside the flow: repair passes on the routed block around the markers of its report |
 | `make grt-layers` | a trial global route on the tree database with the layer adjustments given in `ADJUSTMENTS`: congestion by layer, wire length and setup before repair (outside CI) |
 | `make views`, `make handoff` | Liberty at SS and FF, the SDC of each mode, LEF abstract and pin order, and the whole hand-off set (GDS, LEF, pin order, Liberty, netlist, SPEF, SDCs) in `build/dci/handoff` |
