@@ -155,10 +155,15 @@ The routing check holds the clock nets to the LEF's spacing and finds 256 M1 spa
 where the router's report had 4,317, which supports the reading above that the router's M1
 markers come from the clock nets' non-default rule.
 
-The clock split of the clock session takes 6 and 8 south-edge port registers behind a copy of
-their driver. Estimated from placement it left their slew under 55 ps at TT; routed, the worst
-of them, ``count_release``, sees 158.1 ps, so the copy's routed nets are longer or weaker than
-the estimate. This has not been traced yet.
+The clock split of the clock session moves the half of a net's sinks farthest from the driver
+behind a copy of the driver placed at that half's centre. On ``clknet_1_0_0_clknet_ports_south_regs``
+(driver near (153, 76) um) that half was ``count_release`` at (229, 69) um together with five
+``u_walker.skid_read`` and ``skid_write`` registers near (100 to 115, 112 to 116) um, on the other
+side of the driver, so the copy stands at (132, 107) um and its net runs 97 um to
+``count_release``: 30.1 fF of wire, 158.1 ps of slew at TT at that pin (a timing session at TT on
+the final database and its SPEF). Sinks ranked by their distance from the driver are no
+geometric half; the split must cut the sinks' own box (for example at the median along its
+longer side), which the next run needs.
 
 Pictures: ``runs/r28_routed.png`` (the final database) and ``runs/r28_violation_map.png``
 (density of the ECO route's 19,722 reported markers, ``scripts/drc_map``).
