@@ -1,6 +1,6 @@
 # Leaf clock nets whose sinks see more slew than the limit, at the corner loaded, are split once: the
-# half of the sinks farther from the driver moves behind a copy of the driver, placed at that
-# half's centre and fed from the driver's own input, so both halves keep the driver's level in the
+# sinks' box is cut in two halves, and the half farther from the driver moves behind a copy of the
+# driver, placed at that half's centre and fed from the driver's own input, so both halves keep the driver's level in the
 # tree. Nets that drive buffers or clock gates stay, since a copy of their driver moves a whole
 # subtree (in a first ECO run a copy at the far one of two buffers left hold at -60.7 ps at SS).
 # With estimate 0 the parasitics loaded stand and the caller legalizes.
@@ -43,20 +43,36 @@ proc split_clock_nets {limit report_file {estimate 1}} {
     }
     foreach candidate $candidates {
         lassign $candidate net driver_inst sinks worst
+        # the sinks' box is cut at the median along its longer side, and the half whose centre lies
+        # farther from the driver moves; run r28 moved the sinks farthest from the driver instead,
+        # which lay on both sides of it, so the copy stood 97 um from one of them (158.1 ps at TT)
         lassign [$driver_inst getLocation] dx dy
-        set ranked {}
+        set points {}
         foreach iterm $sinks {
             lassign [[$iterm getInst] getLocation] x y
-            lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+            lappend points [list $iterm $x $y]
         }
-        set ranked [lsort -integer -index 0 $ranked]
-        set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-        set sx 0
-        set sy 0
-        foreach entry $far {
-            set sx [expr {$sx + [lindex $entry 2]}]
-            set sy [expr {$sy + [lindex $entry 3]}]
+        set xs [lmap p $points {lindex $p 1}]
+        set ys [lmap p $points {lindex $p 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+        set cut [expr {[llength $points] / 2}]
+        set halves [list [lrange $points 0 [expr {$cut - 1}]] [lrange $points $cut end]]
+        set centres {}
+        foreach half $halves {
+            set sx 0
+            set sy 0
+            foreach entry $half {
+                set sx [expr {$sx + [lindex $entry 1]}]
+                set sy [expr {$sy + [lindex $entry 2]}]
+            }
+            lappend centres [list [expr {$sx / [llength $half]}] [expr {$sy / [llength $half]}]]
         }
+        set distances [lmap c $centres {expr {abs([lindex $c 0] - $dx) + abs([lindex $c 1] - $dy)}}]
+        set moved [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
+        set far [lindex $halves $moved]
+        lassign [lindex $centres $moved] cx cy
         set master [$driver_inst getMaster]
         set copy [odb::dbInst_create $block $master [$driver_inst getName]_split]
         set copy_net [odb::dbNet_create $block [$net getName]_split]
@@ -64,11 +80,11 @@ proc split_clock_nets {limit report_file {estimate 1}} {
         [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
         [$copy findITerm Y] connect $copy_net
         foreach entry $far {
-            set iterm [lindex $entry 1]
+            set iterm [lindex $entry 0]
             $iterm disconnect
             $iterm connect $copy_net
         }
-        $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+        $copy setLocation $cx $cy
         $copy setPlacementStatus PLACED
         puts $file [format "%s: %d sinks, worst slew %.1f ps; %d moved behind %s" \
             [$net getName] [llength $sinks] $worst [llength $far] [$copy getName]]

@@ -162,8 +162,14 @@ behind a copy of the driver placed at that half's centre. On ``clknet_1_0_0_clkn
 side of the driver, so the copy stands at (132, 107) um and its net runs 97 um to
 ``count_release``: 30.1 fF of wire, 158.1 ps of slew at TT at that pin (a timing session at TT on
 the final database and its SPEF). Sinks ranked by their distance from the driver are no
-geometric half; the split must cut the sinks' own box (for example at the median along its
-longer side), which the next run needs.
+geometric half. The clock session did not time the split nets again; timed afterwards at TT
+from their placement, the copy's net already read 126.1 ps at ``count_release``.
+``flow/clock_split.tcl`` now cuts the sinks' box at the median along its longer side and moves the half whose centre
+lies farther from the driver. Its clock session on r24's route moves the five walker registers and
+one other behind the copy, and the copy's nets read 9.5 ps at most at TT from placement, with
+hold at TT at -17.2 ps as before (estimated; the halves that stay behind the drivers are judged
+only after their route, since their stored parasitics still hold all sinks). That split has not
+been routed yet.
 
 Pictures: ``runs/r28_routed.png`` (the final database) and ``runs/r28_violation_map.png``
 (density of the ECO route's 19,722 reported markers, ``scripts/drc_map``).

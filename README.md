@@ -140,9 +140,10 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   hang on the long input wire of the copy, which left hold at -17.2 ps at TT and -27.2 ps at SS
   (estimated) on paths between the port registers and their neighbours, for the hold session to
   repair. After the route (r28) sign-off reads 158.1 ps of clock slew at TT on 6 of those pins, the
-  worst at `count_release`, where the placement estimate had read under 55 ps: the split moved
-  the sinks farthest from the driver, which lay on both sides of it, so the copy stands 97 um from
-  `count_release`. The split must cut the sinks' own box instead; that change has not been made.
+  worst at `count_release`: the split moved the sinks farthest from the driver, which lay on both
+  sides of it, so the copy stands 97 um from `count_release` (126.1 ps there from placement, which
+  the clock session did not check). The split now cuts the sinks' box at its median, and its copies'
+  nets read 9.5 ps at most from placement; that split has not been routed yet.
 - The walker's pick loop (link register file read, W4 terms, landed lookup and arbiter) and the
   allocator's `free_odd` and `free_even` loop keep their one-cycle paths. They meet at global route
   in r18 and r19 within 2 ps.
