@@ -165,8 +165,9 @@ the final database and its SPEF). Sinks ranked by their distance from the driver
 geometric half. The clock session did not time the split nets again; timed afterwards at TT
 from their placement, the copy's net already read 126.1 ps at ``count_release``.
 ``flow/clock_split.tcl`` now cuts the sinks' box at the median along its longer side and moves the half whose centre
-lies farther from the driver. Its clock session on r24's route moves the five walker registers and
-one other behind the copy, and the copy's nets read 9.5 ps at most at TT from placement, with
+lies farther from the driver. Its clock session on r24's route moves 6 and 8 sinks behind the
+copies, as before but chosen by the cut, and the copies' nets read 9.5 ps at most at TT from
+placement, with
 hold at TT at -17.2 ps as before (estimated; the halves that stay behind the drivers are judged
 only after their route, since their stored parasitics still hold all sinks). That split has not
 been routed yet.
