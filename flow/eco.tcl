@@ -50,7 +50,13 @@ if {$corner eq "typical"} {
     source flow/clock_split.tcl
     split_clock_nets 55 $reports/${name}_split.txt 0
 } elseif {$corner eq "slow"} {
+    # repair_design leaves nets under case analysis alone, so the scan ports are freed for it, as
+    # in placement: in run r28 the 16 pins over the slew limit at SS were all on the scan
+    # enable's tree (339 ps at fanout22898/A), which the func SDC holds at 0
+    set scan_ports [get_ports {scan_en scan_mode}]
+    unset_case_analysis $scan_ports
     repair_design
+    set_case_analysis 0 $scan_ports
     unset_dont_use $slvt_cells
     set_dont_use $dont_use
     # buffer removal crashed on the routed block (signal 11 in the resizer's slew estimate)
@@ -71,6 +77,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 report_checks -path_delay min_max -group_path_count 5 -sort_by_slack -digits 1 > $reports/${name}_repaired.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical_repaired.txt
 
 # wires of every net that meets a new, resized, moved or reconnected cell are routed again, on
 # the cell's nets before the repair as well as after
