@@ -97,3 +97,98 @@ proc split_clock_nets {limit report_file {estimate 1}} {
     }
     return [llength $candidates]
 }
+
+# Registers on the port paths of a clock: the endpoints of its input ports and the startpoints of
+# its output ports, the scan chains' heads and tails included, as sign-off counts them; clock gates
+# are left out. Returns a dict of register name to clock pin.
+proc port_register_clock_pins {clock_name patterns} {
+    set clock_pins [dict create]
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            set pins [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set pins [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $pins {
+            if {[$pin is_top_level_port]} continue
+            set cell [get_cells -of_objects $pin]
+            if {[string match ICG* [get_property [get_property $cell liberty_cell] name]]} continue
+            foreach cell_pin [get_pins -of_objects $cell] {
+                if {[get_property $cell_pin lib_pin_name] ne "CLK"} continue
+                if {[lsearch -exact [get_full_name [get_property $cell_pin clocks]] $clock_name] < 0} continue
+                dict set clock_pins [get_full_name $cell] $cell_pin
+            }
+        }
+    }
+    return $clock_pins
+}
+
+proc port_arrival_spread {clock_pins} {
+    set arrivals {}
+    dict for {name pin} $clock_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} { error "port registers: no clock arrival at $name" }
+        lappend arrivals [list $name $arrival]
+    }
+    if {![llength $arrivals]} { error "port registers: none found" }
+    set total 0.0
+    foreach entry $arrivals { set total [expr {$total + [lindex $entry 1]}] }
+    set mean [expr {$total / [llength $arrivals]}]
+    set arrivals [lsort -real -index 1 $arrivals]
+    set low [lindex $arrivals 0]
+    set high [lindex $arrivals end]
+    set worst [expr {max($mean - [lindex $low 1], [lindex $high 1] - $mean)}]
+    return [format "%d port registers, mean %.1f ps, worst from the mean %.1f ps (earliest %s %.1f, latest %s %.1f)" \
+        [llength $arrivals] $mean $worst [lindex $low 0] [lindex $low 1] [lindex $high 0] [lindex $high 1]]
+}
+
+# The tree stage's useful-skew pass delays registers behind skew buffers, and skips those on port
+# paths by a list of ports without the scan chains; a port register found behind a skew buffer is
+# put back on the buffer's input net, and a buffer left without loads is removed.
+proc unskew_port_registers {clock_name patterns report_file} {
+    set block [ord::get_db_block]
+    set file [open $report_file w]
+    set clock_pins [port_register_clock_pins $clock_name $patterns]
+    puts $file "before: [port_arrival_spread $clock_pins]"
+    set moved 0
+    set emptied {}
+    dict for {name pin} $clock_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![string match skew_buffer* [$buffer getName]]} continue
+        # a later pass may have put a skew buffer behind another: climb to the first net that no
+        # skew buffer drives
+        set buffers {}
+        set input $net
+        while {1} {
+            set driver [$input getFirstOutput]
+            if {$driver eq "NULL" || ![string match skew_buffer* [[$driver getInst] getName]]} break
+            lappend buffers [$driver getInst]
+            set input [[[$driver getInst] findITerm A] getNet]
+        }
+        $iterm disconnect
+        $iterm connect $input
+        incr moved
+        set names {}
+        foreach buffer $buffers { lappend names [$buffer getName] }
+        puts $file "$name: from [$net getName] behind [join $names {, }] to [$input getName]"
+        foreach buffer $buffers {
+            set output [[$buffer getFirstOutput] getNet]
+            set loads 0
+            foreach load [$output getITerms] { if {[$load isInputSignal]} { incr loads } }
+            if {!$loads && [lsearch -exact $emptied $buffer] < 0} { lappend emptied $buffer $output }
+        }
+    }
+    foreach {buffer net} $emptied {
+        puts $file "removed [$buffer getName] and [$net getName]"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    puts $file "after: [port_arrival_spread $clock_pins]"
+    puts $file "$moved port registers moved, [expr {[llength $emptied] / 2}] skew buffers removed"
+    close $file
+    return $moved
+}

@@ -46,8 +46,12 @@ foreach inst [$block getInsts] {
 # repair on the extracted parasitics; new and resized cells are legalized with the rest held
 global_route -start_incremental
 if {$corner eq "typical"} {
-    # the limit is 60 ps at TT; 5 ps are left for the route of the new nets
+    # the scan chains' heads and tails on clk are port registers too (run r28's one port skew
+    # miss, u_list.next_valid[378] at 63.2 ps from the mean at SS, is chain 6's head, behind a skew
+    # buffer)
     source flow/clock_split.tcl
+    unskew_port_registers clk [concat $clk_port_patterns {scan_in[*] scan_out[*]}] $reports/${name}_port_registers.txt
+    # the limit is 60 ps at TT; 5 ps are left for the route of the new nets
     split_clock_nets 55 $reports/${name}_split.txt 0
 } elseif {$corner eq "slow"} {
     # repair_design leaves nets under case analysis alone, so the scan ports are freed for it, as
