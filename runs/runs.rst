@@ -321,6 +321,16 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - 20,249 after the ECO route's pass 0; sign-off's routing check 10,807 markers, 1,653 shorts, no open
      - 149,588 cells, 350 SLVT; 1,269,998 um of routed wire
      - extractions 156, 152, 149; clock session 222, setup 350, hold 256; ECO route 6,427 (pass 0 5,559); finish 193; views 783, GDS 37; sign-off timing 3,888, layout 2,607, routing 3,766
+   * - r29
+     - flow of 1a0e1d4 (median clock split, hold session at FF with SS loaded), RTL fc22f87, on r24's two-pass database; 8 threads
+     - ECO sessions only (not routed: the release build's route held the memory); the causes of r28's slew pins (scan enable's tree under case analysis) and port skew miss (a chain head behind skew buffers) read from the reports
+     - -52.7 before the setup session, +0.9 after it, -2.4 after the hold session (estimated; +2.5 timed at SS alone)
+     - -0.008 after the hold session (estimated)
+     - -54.1 at FF before the hold session, +5.1 after it (estimated)
+     - 0
+     - not routed
+     - as r28, with 107 hold buffers in place of 111
+     - extractions 204, 239; clock session 281, setup 392, hold 554 (8 threads)
 
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
@@ -332,4 +342,4 @@ Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `
 `r20 <r20_hold_at_global_route.rst>`__, `r21 <r21_hold_branches.rst>`__, `r22 <r22_hold_paths_crash.rst>`__,
 `r23 <r23_clean_build_to_global_route.rst>`__, `r24 <r24_two_pass_route.rst>`__, `r25 <r25_route_repair.rst>`__,
 `r26 <r26_layer_adjustments.rst>`__, `r27 <r27_eco_on_two_pass_route.rst>`__,
-`r28 <r28_eco_route_and_signoff.rst>`__.
+`r28 <r28_eco_route_and_signoff.rst>`__, `r29 <r29_eco_sessions_split_and_hold.rst>`__.
