@@ -127,8 +127,12 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   session that writes only the SPEF. In r28 sign-off meets hold at every corner after the ECO
   route, but reads -44.9 ps of setup at SS: the hold session at FF alone buffered the banks' write
   data, which took the setup session's +0.9 ps to -45.7 ps (estimated). The hold session now loads
-  SS beside FF and estimates -2.4 ps of setup with hold at +5.1 ps; that change has not been routed
-  yet (`runs/r28_eco_route_and_signoff.rst`).
+  SS beside FF; on r24's route (r29) its database reads +2.5 ps of setup when timed at SS alone,
+  with hold at +5.1 ps at FF (estimated, not yet routed; `runs/r28_eco_route_and_signoff.rst`,
+  `runs/r29_eco_sessions_split_and_hold.rst`).
+- Slew. All 16 of r28's pins over the slew limit at SS are on the scan enable's buffer tree, which
+  the ECO setup session's `repair_design` left alone, since the func SDC holds `scan_en` at 0; the
+  session now frees the scan ports for that repair, as placement does (r29, not yet routed).
 - Clocks. The port flops of each edge have a subtree of their own, and on r23's tree the 513
   port flops lie within 39.7 ps of their mean at placement parasitics (limit 62.5 ps). On r19's
   global route the clock pins' slew at TT reached 92.5 ps on 25 pins of two south-edge port
@@ -143,7 +147,13 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   worst at `count_release`: the split moved the sinks farthest from the driver, which lay on both
   sides of it, so the copy stands 97 um from `count_release` (126.1 ps there from placement, which
   the clock session did not check). The split now cuts the sinks' box at its median, and its copies'
-  nets read 9.5 ps at most from placement; that split has not been routed yet.
+  nets read 9.5 ps at most from placement; that split has not been routed yet. Sign-off counts
+  542 port registers of `clk`, the flow's tree stage 513: the other 29 are the scan chains' heads
+  and tails, and the tree stage's useful-skew pass, which skips port registers by the flow's list,
+  put chain 6's head `u_list.next_valid[378]` behind two skew buffers, r28's one port skew miss.
+  The ECO clock session now puts port registers, chains included, back in front of any skew
+  buffer (r29, not yet routed); the tree stage's list is unchanged, since changing it would
+  rebuild the block from the tree.
 - The walker's pick loop (link register file read, W4 terms, landed lookup and arbiter) and the
   allocator's `free_odd` and `free_even` loop keep their one-cycle paths. They meet at global route
   in r18 and r19 within 2 ps.
