@@ -342,4 +342,4 @@ Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `
 `r20 <r20_hold_at_global_route.rst>`__, `r21 <r21_hold_branches.rst>`__, `r22 <r22_hold_paths_crash.rst>`__,
 `r23 <r23_clean_build_to_global_route.rst>`__, `r24 <r24_two_pass_route.rst>`__, `r25 <r25_route_repair.rst>`__,
 `r26 <r26_layer_adjustments.rst>`__, `r27 <r27_eco_on_two_pass_route.rst>`__,
-`r28 <r28_eco_route_and_signoff.rst>`__, `r29 <r29_eco_sessions_split_and_hold.rst>`__.
+`r28 <r28_eco_route_and_signoff.rst>`__, `r29 <r29_eco_sessions_split_and_hold.rst>`__, `r30 <r30_release_build_to_eco_sessions.rst>`__.
