@@ -17,5 +17,7 @@ unchanged.
 - Extraction 157 s; hold session 406 s at FF with SS loaded: hold +5.0 ps at FF, setup -2.4 ps at
   SS in that two-corner session (estimated), no pin over the slew limit after the repair.
 
-Not yet run: the ECO route, finish, views, own checks, ``signoff run`` and ``signoff run
---release``. These figures are estimates from placement for the changed nets.
+Not run: the ECO route, finish, views, own checks, ``signoff run`` and ``signoff run
+--release``. The build folder was lost with its build machine before the ECO route, so the release
+build started again from synthesis in run r31. These figures are estimates from placement for the
+changed nets.

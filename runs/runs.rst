@@ -331,6 +331,26 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - not routed
      - as r28, with 107 hold buffers in place of 111
      - extractions 204, 239; clock session 281, setup 392, hold 554 (8 threads)
+   * - r30
+     - release build: clean clone, through global route on a4cbae4, route and ECO sessions on eba81d8 (flow of 4854b67 and 4044109: scan ports freed for the setup session's repair, port registers moved off skew buffers); 8 threads, route at 12
+     - ECO sessions; the build folder was lost with its build machine before the ECO route
+     - +0.9 after the setup session, -2.4 after the hold session in its two-corner session (estimated)
+     - not recorded
+     - -24.9 at TT after the clock session, +5.0 at FF after the hold session (estimated)
+     - 0
+     - 50,791 after pass 0, 9,428 after pass 1 (route byte-identical to r24's)
+     - as r24 through the route
+     - global route 3,519; route 14,342 (12 threads, peak 47.8 GB); extractions 167, 237, 157; clock session 236, setup 458, hold 406 (8 threads)
+   * - r31
+     - release build: ``make signoff`` in a clean clone of 1f04b3b (flow as r30) on a new build machine; 8 threads, route at 12
+     - ECO sessions; the ECO route was running at the session's end
+     - -17.2 at global route (as r23); +0.9 after the setup session, -2.4 after the hold session in its two-corner session (estimated, as r30)
+     - -0.16 at global route
+     - +1.6 at global route; -24.9 at TT after the clock session, +5.0 at FF after the hold session (estimated)
+     - 0
+     - 50,791 after pass 0, 9,428 after pass 1 (as r24)
+     - 140,721 cells at placement, 28 SLVT (as r23)
+     - synthesis 219, floorplan 12, scan 3, grid 134, global placement 1,451, placement 337, tree 401, hold 529, shift 260, global route 2,187; route 9,844 (pin access 348, pass 0 3,616, pass 1 5,783; peak 47.8 GB); extractions 88, 85, 85; clock session 138, setup 221, hold 277
 
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
@@ -342,4 +362,5 @@ Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `
 `r20 <r20_hold_at_global_route.rst>`__, `r21 <r21_hold_branches.rst>`__, `r22 <r22_hold_paths_crash.rst>`__,
 `r23 <r23_clean_build_to_global_route.rst>`__, `r24 <r24_two_pass_route.rst>`__, `r25 <r25_route_repair.rst>`__,
 `r26 <r26_layer_adjustments.rst>`__, `r27 <r27_eco_on_two_pass_route.rst>`__,
-`r28 <r28_eco_route_and_signoff.rst>`__, `r29 <r29_eco_sessions_split_and_hold.rst>`__, `r30 <r30_release_build_to_eco_sessions.rst>`__.
+`r28 <r28_eco_route_and_signoff.rst>`__, `r29 <r29_eco_sessions_split_and_hold.rst>`__, `r30 <r30_release_build_to_eco_sessions.rst>`__,
+`r31 <r31_release_build_new_machine.rst>`__.

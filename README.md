@@ -43,7 +43,10 @@ databases turned out unfit to route, since the extraction before each write chan
 (`runs/r27_eco_on_two_pass_route.rst`). Run r28 repeats it with the extraction in a session of its
 own, routes the 803 changed nets and runs sign-off on the result
 (`runs/r28_eco_route_and_signoff.rst`). The bench, mutant and coverage rows come from CI runs;
-no single build has yet been judged by every class of the sign-off command.
+no single build has yet been judged by every class of the sign-off command. Run r29 ran the ECO
+sessions with the fixes for r28's slew pins and port skew miss on r24's route, and runs r30 and
+r31 are release builds (`runs/r29_eco_sessions_split_and_hold.rst`,
+`runs/r30_release_build_to_eco_sessions.rst`, `runs/r31_release_build_new_machine.rst`).
 
 ## Targets and results
 
@@ -193,6 +196,16 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
 - The M6-to-M8 via stacks are placed by the project's own script. In r15's deck run the only judged
   rule on V6 to V8 was the V6 spacing, with 2 markers at (171.57, 33.68) and (43.92, 131.44) um,
   not yet traced to a stack or to a signal via beside one.
+
+## Release
+
+Release 1.0 has not been made. It is one `make signoff` from a clean checkout of the release
+commit, followed by `signoff run signoff/dci.toml --release` on its build. Run r31 is that build,
+started from synthesis in a clean clone of commit 1f04b3b on a new build machine after r30's
+build folder was lost with its machine. Through the detailed route and the ECO sessions it repeats
+r23's, r24's and r30's figures exactly (`runs/r31_release_build_new_machine.rst`). The ECO route,
+finish, the hand-off views, the own checks, `signoff run` and the release run have not yet run on
+it, so no row of the table above comes from it yet.
 
 ## Building
 
