@@ -75,7 +75,9 @@ every figure equals r30's (estimates from placement for the changed nets):
      - hold +5.0 ps at FF; setup -2.4 ps (TNS -7.9 ps) in this two-corner session; 246 cells
        changed, 528 nets taken up
 
-Not run in this record: the ECO route (started at the end of the hold session and still running
-when the session ended), finish, the hand-off views, the own checks, ``signoff run`` and ``signoff
-run --release``. The build's stamps let the next ``make signoff`` resume at the ECO route when
-the build folder is kept.
+The ECO route (``flow/eco_route.tcl``, pass 0 only) took 4,655 s, its pass 0 4,185 s, and left
+20,391 violations (r28's, with other ECO sessions: 20,249), peaking at 47.8 GB.
+
+Not run in this record: finish (started when the ECO route ended and stopped with the session),
+the hand-off views, the own checks, ``signoff run`` and ``signoff run --release``. The build's
+stamps let the next ``make signoff`` resume at finish when the build folder is kept.

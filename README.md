@@ -203,9 +203,9 @@ Release 1.0 has not been made. It is one `make signoff` from a clean checkout of
 commit, followed by `signoff run signoff/dci.toml --release` on its build. Run r31 is that build,
 started from synthesis in a clean clone of commit 1f04b3b on a new build machine after r30's
 build folder was lost with its machine. Through the detailed route and the ECO sessions it repeats
-r23's, r24's and r30's figures exactly (`runs/r31_release_build_new_machine.rst`). The ECO route,
-finish, the hand-off views, the own checks, `signoff run` and the release run have not yet run on
-it, so no row of the table above comes from it yet.
+r23's, r24's and r30's figures exactly, and its ECO route's pass 0 left 20,391 violations
+(`runs/r31_release_build_new_machine.rst`). Finish, the hand-off views, the own checks, `signoff
+run` and the release run have not yet run on it, so no row of the table above comes from it yet.
 
 ## Building
 
