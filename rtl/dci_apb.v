@@ -67,8 +67,23 @@ module dci_apb (
     reg        pslverr_q;
     reg [31:0] prdata_q;
 
+    // hold-off after the bridge reset
+    // A request dropped by the reset may already have been taken by the core, and its
+    // acknowledge can still be inside the synchronizer. No access starts in the first two
+    // cycles after the reset, so such an acknowledge is seen and has fallen before the next
+    // request rises.
+    reg [1:0] hold_off;
+
+    always @(posedge apb_clk) begin
+        if (reset) begin
+            hold_off <= 2'b11;
+        end else begin
+            hold_off <= {hold_off[0], 1'b0};
+        end
+    end
+
     wire access_phase = psel_q && penable_q;
-    wire start = (state == IDLE) && psel_q && !acknowledge_sync;
+    wire start = (state == IDLE) && psel_q && !acknowledge_sync && !hold_off[1];
 
     always @(posedge apb_clk) begin
         if (reset) begin
