@@ -18,8 +18,9 @@ Parameter      Range    Default  Meaning
 =============  =======  =======  ==============================================
 ``WRQ_DEPTH``  2 to 6   2        Write-queue depth. The block takes a return
                                  burst of ``4 * WRQ_DEPTH`` beats into one bank
-                                 at full rate, and the credits and the pool
-                                 follow from it.
+                                 (slot ``s`` lies in bank ``s[1:0]``) at full
+                                 rate, and the credits and the pool follow from
+                                 it.
 =============  =======  =======  ==============================================
 
 Ports
@@ -178,20 +179,23 @@ request after a core reset, is the one whose data the engine returns for the
 previous descriptor has been released, so the engine never holds one tag
 twice. That descriptor may still be waiting for ``desc_ready``.
 
-Accepted requests wait in a queue of four for free slots and for room in the
-tag FIFO of four transfers. ``fetch_ready`` is high while that queue has room
-for one more request, counting a transfer in the current cycle. A lack of free
-slots, or a long stall on ``tag_ready``, therefore holds ``fetch_ready`` low
-once four requests wait. At full rate one request is accepted per cycle, and
-the block starts one append per cycle, so requests of two or four descriptors
-get two slots per cycle also when all free slots have one parity. The
-exception is a pair of one parity for a queue that holds descriptors and whose
-last slot has that parity. Its two link writes fall in one link table, and the
-next append starts one cycle later. The delay also applies when the last
-descriptor of the queue is released while the pair is appended.
+Accepted requests wait in a queue of four for free slots and for room in the tag
+FIFO, which holds four transfers behind the tag output register. ``fetch_ready``
+is registered and counts every cycle in which it is high as a transfer, so with
+three requests waiting it is high in every other cycle. A lack of free slots, or
+a long stall on ``tag_ready``, therefore holds ``fetch_ready`` low once four
+requests wait. At full rate one request is accepted per cycle, and the block
+starts one append per cycle, so requests of two or four descriptors get two
+slots per cycle also when all free slots have one parity. The exception is a
+pair of one parity for a queue that holds descriptors and whose last slot has
+that parity. Its two link writes fall in one link table, and the next append
+starts one cycle later. The delay also applies when the last descriptor of the
+queue is released while the pair is appended.
 
 ``tag_ready`` may stay low for any time. ``tag_valid`` rises with the first
-tags of a request six cycles after the cycle of its transfer at the earliest.
+tags of a request six cycles after the cycle of its transfer at the earliest,
+and exactly then when no earlier request is waiting or in the append stages, no
+tag is waiting and enough slots are free.
 
 Read return and credits
 -----------------------
@@ -237,7 +241,8 @@ The block sends the descriptors of each queue on ``desc_*`` in ring order.
 ``desc_queue`` is the queue and ``desc_data`` the data returned for that ring
 entry. A descriptor is released only after its data has been returned and its
 queue is due. The order between queues follows a round-robin arbiter that
-starts after the queue picked last, and is not specified further.
+starts after the queue picked last (queue 511 after a core reset), and is not
+specified further.
 
 Every descriptor has a release cycle, in which the block frees its slot and
 reschedules its queue. ``desc_valid`` can show the descriptor from the second
@@ -277,8 +282,8 @@ count makes the pointer advance at the end of the next cycle.
 Every queue has a 4-bit ring level, 0 after reset. An occupancy event for
 queue ``q`` transferred in cycle ``t`` sets its level to ``occ_level`` for
 every release of ``q`` with a release cycle of ``t + 4`` or later.
-``occ_ready`` is high in every cycle in which the core logic is out of reset,
-so events are never held back.
+``occ_ready`` is high in every cycle after the first in which the core logic is
+out of reset, so events are never held back.
 
 For a descriptor of queue ``q`` with release cycle ``r``, the block takes
 ``d = DELAY[level[q]]`` with the level of cycle ``r - 2``, ``DELAY`` and
@@ -338,8 +343,8 @@ DELAY[i]       4:0     DELAY        Wheel slots of delay for level ``i``.
 The STATUS fields are live. They show the state of the cycle before the one in
 which the core performs the read, so CREDITS and WHEEL_PTR move away from
 their reset values within the first cycles after a reset. FREE_SLOTS counts a
-slot as taken from the cycle in which the allocator takes it from the free map
-to its release cycle.
+slot as taken from the cycle after the allocator takes it from the free map
+through its release cycle.
 
 Counters
 --------
@@ -413,13 +418,23 @@ Core reset
    stay low for at least three ``clk`` edges.
 
 APB reset alone
-   ``apb_rst_n`` low resets the bridge and nothing else. ``apb_prdata``,
-   ``apb_pready`` and ``apb_pslverr`` are 0 while it is in reset. An access in
-   progress is abandoned and gets no ``apb_pready``. The core still completes
-   it, so an abandoned write may or may not take effect, and never takes
-   effect twice. The first access after the APB reset waits until the core has
-   dropped its acknowledge and is then performed normally. The core registers,
-   counters and traffic are not affected.
+   ``apb_rst_n`` low across at least one ``apb_clk`` edge resets the bridge and
+   nothing else. The core domain does not use ``apb_clk``, which may stop, or be
+   absent from power-up, and the bridge needs such a reset before its first
+   access. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are 0 while the
+   bridge is in reset. An access in progress is abandoned and gets no
+   ``apb_pready``. The core still completes it, so an abandoned write may or may
+   not take effect, and never takes effect twice. The core registers, counters
+   and traffic are not affected.
+
+   Counting the first edge at which ``apb_rst_n`` is sampled high as edge ``f``,
+   the bridge leaves reset after edge ``f + 1`` and starts no access before edge
+   ``f + 4``. Any acknowledge of an abandoned access has dropped by then and is
+   never taken for the next access, which is performed normally. A read or write
+   whose setup phase starts at edge ``f``, ``f + 1`` or ``f + 2`` completes at
+   edge ``f + 8`` when the core is out of reset, and a later one takes the 6 APB
+   cycles of `APB accesses`_. Each synchronizer may add one edge, so the
+   completion can move to ``f + 9`` or ``f + 10``.
 
 Core reset alone
    The bridge keeps running, and the outcome of an access depends on when the
@@ -431,7 +446,7 @@ Core reset alone
 
       * - Access
         - Outcome
-      * - setup phase begins while the core is in reset
+      * - setup phase begins while the core is in reset, before ``rst_n`` rises
         - ``apb_pslverr`` high and no effect. The access ends 4 APB cycles
           after its setup phase once the bridge has seen the reset, and
           otherwise 63 core cycles after the core leaves reset.

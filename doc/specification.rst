@@ -434,8 +434,8 @@ cycle. ``dci_apb`` runs on ``apb_clk`` and talks to ``dci_regs`` through a
 four-phase level handshake.
 
 The bridge samples the APB inputs in port registers. It starts an access when
-it is idle, the sampled ``apb_psel`` is high and its synchronized acknowledge
-is low. It then loads its holding registers (direction, word address, write
+it is idle, the sampled ``apb_psel`` is high, its synchronized acknowledge is
+low and two APB cycles have passed since its own reset. It then loads its holding registers (direction, word address, write
 data) and raises the request. The core synchronizes the request, captures the
 holding registers into its own flops one cycle later, performs the access in
 the next cycle, loads its response registers and raises the acknowledge in the
@@ -448,6 +448,11 @@ the request or the acknowledge rises.
 
 Each side resets only its own flops, and none of the three synchronizers takes
 a reset, so after either reset they show the other side's true level at once.
+A request that the bridge reset drops may already have been taken by the core,
+and its acknowledge can still be inside the synchronizer when that reset ends.
+The bridge therefore starts no access in the first two APB cycles after its
+reset, so that the acknowledge shows and falls before the next request rises
+and is never taken for the next access.
 An access that starts while the synchronized core-in-reset flag is set is
 answered at once with an error and raises no request. A core reset does not
 end a waiting request. After its reset the core performs a request only after
@@ -460,7 +465,8 @@ acknowledge given just before the reset.
 The handshake rests on two ratios of the clock periods, which hold at 1.25 ns
 and 10 ns and must be checked again if either changes. The core raises the
 acknowledge within 5 core cycles of the request rising, well inside one APB
-cycle. The 63 core cycles (78.75 ns) exceed the three APB cycles (30 ns) in
+cycle, and drops it within 4 core cycles of the request falling, inside the
+bridge's hold-off of two APB cycles after its reset. The 63 core cycles (78.75 ns) exceed the three APB cycles (30 ns) in
 which the bridge may still sample an acknowledge. No functional APB traffic is
 expected in scan shift.
 
