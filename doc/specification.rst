@@ -817,7 +817,10 @@ Run                                         Checks
 ``+test=core_reset +seed=9``                Core resets alone in mid-traffic, of one to many
                                             cycles, with accesses and transfers waiting.
 ``+test=apb_reset,late_order +seed=10``     APB reset alone, abandoning an access, and an access
-                                            in the first cycle after it, then five queues of one
+                                            in the first cycle after it, then one-edge resets
+                                            just after an access's setup, at eight phases of
+                                            ``apb_clk`` against ``clk``, with the completion edge
+                                            of the next access checked. Then five queues of one
                                             group taking turns, in every group.
 ``+test=list,tail_append +seed=11``         List cases around a release (``append_permille``,
                                             ``refill_permille``) and every slot ending a ring,

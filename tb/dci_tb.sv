@@ -27,6 +27,7 @@ module dci_tb;
   bit trace = 0;
   real period_ns = 1.25;
   real apb_period_ns = 10.0;
+  real apb_stretch_ns = 0;
 
   logic clk = 0;
   logic apb_clk = 0;
@@ -160,8 +161,16 @@ module dci_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // a stretch delays one apb_clk edge, moving every later edge against clk
   initial
-    forever #(apb_period_ns / 2.0) apb_clk = ~apb_clk;
+    forever begin
+      #(apb_period_ns / 2.0);
+      if (apb_stretch_ns > 0) begin
+        #(apb_stretch_ns);
+        apb_stretch_ns = 0;
+      end
+      apb_clk = ~apb_clk;
+    end
 
   // stimulus settings
   fetch_t fetch_pending[$];
@@ -2310,6 +2319,126 @@ module dci_tb;
     reg_expect(12'h060, 32'h1e, "DELAY[8]");
     check_mirror();
     finish_traffic();
+
+    // one-edge reset with the core idle
+    apb_reset_phases();
+  endtask
+
+  // apb edges from the next one on: the edge that starts the last setup phase, the first edge with
+  // apb_rst_n high after a low one, and the edges that complete an access
+  task automatic watch_apb(int count, output int setup, output int first, output int ready,
+                           output int readies);
+    bit reset_seen;
+    setup = -1;
+    first = -1;
+    ready = -1;
+    readies = 0;
+    reset_seen = 0;
+    for (int i = 1; i <= count; i++) begin
+      @(posedge apb_clk);
+      if (!apb_rst_n)
+        reset_seen = 1;
+      else if (reset_seen && first < 0)
+        first = i;
+      if (apb_rst_n && apb_psel && !apb_penable)
+        setup = i - 1;
+
+      // pready changes on the rising edge, so it is read on the falling one
+      @(negedge apb_clk);
+      if (apb_pready) begin
+        readies++;
+        if (ready < 0)
+          ready = i + 1;
+      end
+    end
+  endtask
+
+  // access to DELAY[5] whose setup phase starts lead edges before the one that starts the apb
+  // reset, abandoned by apb_rst_n low at one edge, then a read of DELAY[6] set up at edge f + delay
+  task automatic apb_reset_edge(bit write, int lead, int delay);
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit failed;
+    bit done;
+    int setup;
+    int first;
+    int ready;
+    int readies;
+    string kind;
+
+    kind = write ? "write" : "read";
+    old_value = model.delay_table[5];
+    new_value = old_value ^ 32'h1e;
+    fork
+      forked_access(write, 12'h054, new_value);
+    join_none
+    @(negedge apb_clk);
+    apb.abort = 1;
+    repeat (lead)
+      @(negedge apb_clk);
+    apb_rst_n = 0;
+
+    // reset sampled low at one edge only
+    fork
+      watch_apb(14, setup, first, ready, readies);
+      begin
+        @(negedge apb_clk);
+        apb_rst_n = 1;
+      end
+      begin
+        repeat (2)
+          @(posedge apb_clk);
+        apb.abort = 0;
+        repeat (delay)
+          @(posedge apb_clk);
+        apb.access(0, 12'h058, 0, value, failed, done);
+      end
+    join
+    if (first != 2 || setup != first + delay)
+      error($sformatf("bench: apb_rst_n high from edge %0d, setup at edge %0d, expected 2 and %0d", first,
+                      setup, 2 + delay));
+    if (!done || failed || value != 9)
+      error($sformatf("read set up at f + %0d after a one-edge APB reset during a %s: done %0b pslverr %0b data 0x%08x, expected 0x9",
+                      delay, kind, done, failed, value));
+    if (readies != 1 || ready < first + 8 || ready > first + 10)
+      error($sformatf("read set up at f + %0d after a one-edge APB reset during a %s: apb_pready high at %0d edges, the first at f + %0d, expected one at f + 8 to f + 10",
+                      delay, kind, readies, ready - first));
+
+    // abandoned access, read back in 6 or 7 cycles
+    fork
+      watch_apb(9, setup, first, ready, readies);
+      reg_read(12'h054, value);
+    join
+    if (readies != 1 || ready - setup < 6 || ready - setup > 7)
+      error($sformatf("read of DELAY[5]: apb_pready high at %0d edges, the first %0d after the setup, expected one after 6 or 7",
+                      readies, ready - setup));
+    if (value != old_value && !(write && value == new_value))
+      error($sformatf("DELAY[5] reads 0x%08x after an abandoned %s, expected 0x%08x%s", value, kind,
+                      old_value, write ? " or the written value" : ""));
+    model.delay_table[5] = value[4:0];
+  endtask
+
+  // eight apb_clk phases spread over one clk period
+  task automatic apb_reset_phases();
+    int shift;
+    int target;
+
+    reg_write(12'h054, 32'h15);
+    reg_write(12'h058, 32'h09);
+    shift = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      target = 156 * phase + $urandom_range(155);
+      @(negedge apb_clk);
+      apb_stretch_ns = ((target - shift + 1250) % 1250) / 1000.0;
+      shift = target;
+      repeat (2)
+        @(negedge apb_clk);
+      apb_reset_edge(0, 0, phase % 3);
+      apb_reset_edge(1, 0, (phase + 1) % 3);
+      if (phase % 2 == 1)
+        apb_reset_edge(phase % 4 == 1, 1, (phase + 2) % 3);
+    end
   endtask
 
   // list manager cases around a release
