@@ -383,12 +383,13 @@ reset because the engine holds no credit in the first two cycles.
 APB accesses
 ------------
 
-Accesses follow APB3. The setup phase (``apb_psel`` high, ``apb_penable``
-low) lasts one APB cycle, and the access phase (both high) lasts until
-``apb_pready`` is high. Address, direction and write data must be valid from
-the setup phase. ``apb_pready`` is high for exactly one APB cycle, and
-``apb_prdata`` and ``apb_pslverr`` are valid with it. ``apb_prdata`` is 0 for
-writes and errors.
+Accesses follow APB3. The setup phase (``apb_psel`` high, ``apb_penable`` low)
+lasts one APB cycle, and the access phase (both high) lasts until ``apb_pready``
+is high. The edge that starts the setup phase is the one before the edge that
+samples ``apb_psel`` high and ``apb_penable`` low. Address, direction and write
+data must be valid from the setup phase. ``apb_pready`` is high for exactly one
+APB cycle, and ``apb_prdata`` and ``apb_pslverr`` are valid with it.
+``apb_prdata`` is 0 for writes and errors.
 
 A read or a write takes 6 APB cycles from the edge that starts the setup phase
 to the edge that completes the access, 7 when a synchronizer resolves late.

@@ -79,5 +79,7 @@ The ECO route (``flow/eco_route.tcl``, pass 0 only) took 4,655 s, its pass 0 4,1
 20,391 violations (r28's, with other ECO sessions: 20,249), peaking at 47.8 GB.
 
 Not run in this record: finish (started when the ECO route ended and stopped with the session),
-the hand-off views, the own checks, ``signoff run`` and ``signoff run --release``. The build's
-stamps let the next ``make signoff`` resume at finish when the build folder is kept.
+the hand-off views, the own checks, ``signoff run`` and ``signoff run --release``. The build
+machine was then replaced again, and the build folder went with it, so this build ends at the ECO
+route. The RTL of commit 1ed138c changes the APB bridge, and r32 is the build from synthesis that
+follows it.

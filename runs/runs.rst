@@ -343,7 +343,7 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - global route 3,519; route 14,342 (12 threads, peak 47.8 GB); extractions 167, 237, 157; clock session 236, setup 458, hold 406 (8 threads)
    * - r31
      - release build: ``make signoff`` in a clean clone of 1f04b3b (flow as r30) on a new build machine; 8 threads, route at 12
-     - ECO route, pass 0; finish was running at the session's end
+     - ECO route, pass 0; finish was running at the session's end, and the build folder was then lost with its build machine
      - -17.2 at global route (as r23); +0.9 after the setup session, -2.4 after the hold session in its two-corner session (estimated, as r30)
      - -0.16 at global route
      - +1.6 at global route; -24.9 at TT after the clock session, +5.0 at FF after the hold session (estimated)
@@ -351,6 +351,16 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - 50,791 after pass 0, 9,428 after pass 1 (as r24); 20,391 after the ECO route's pass 0
      - 140,721 cells at placement, 28 SLVT (as r23)
      - synthesis 219, floorplan 12, scan 3, grid 134, global placement 1,451, placement 337, tree 401, hold 529, shift 260, global route 2,187; route 9,844 (pin access 348, pass 0 3,616, pass 1 5,783; peak 47.8 GB); extractions 88, 85, 85; clock session 138, setup 221, hold 277; ECO route 4,655 (pass 0 4,185)
+   * - r32
+     - ``make eco`` on 0effd8b (RTL of 1ed138c: the bridge hold-off; flow as r31); 8 threads, route at 12
+     - global route; the detailed route was running when the build folder was lost with its build machine
+     - +6.0 at placement, -88.6 after hold repair, -11.9 at global route (estimated)
+     - -0.022 at global route
+     - +9.3 at placement, +3.2 at global route
+     - 0
+     - not routed
+     - 140,177 cells at placement, 22 SLVT
+     - synthesis 216, floorplan 13, scan 4, grid 119, global placement 1,355, placement 485 (beside the function checks), tree 458, hold 549, shift 276, global route 2,007
 
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
@@ -363,4 +373,4 @@ Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `
 `r23 <r23_clean_build_to_global_route.rst>`__, `r24 <r24_two_pass_route.rst>`__, `r25 <r25_route_repair.rst>`__,
 `r26 <r26_layer_adjustments.rst>`__, `r27 <r27_eco_on_two_pass_route.rst>`__,
 `r28 <r28_eco_route_and_signoff.rst>`__, `r29 <r29_eco_sessions_split_and_hold.rst>`__, `r30 <r30_release_build_to_eco_sessions.rst>`__,
-`r31 <r31_release_build_new_machine.rst>`__.
+`r31 <r31_release_build_new_machine.rst>`__, `r32 <r32_bridge_hold_off_build.rst>`__.

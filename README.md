@@ -17,6 +17,13 @@ nets it changed, finish, the hand-off views, the project's own checks and `signo
 layout and timing class, on the flow of commit c564570. It fails on setup (-44.9 ps at SS), slew
 (16 pins), clock port skew and clock slew, DRC, LVS shorts and the routing check, as listed in
 `signoff/pending`; hold is met at every corner, and IR drop, grid, macros and placement pass.
+The present RTL adds one change to r28's: the APB bridge starts no access in the two APB cycles
+after its reset (commit 1ed138c), so that an acknowledge of a request that the reset abandoned is
+never taken for the next access. No routed layout carries that change yet. Run r32 built it from
+synthesis through global route, with setup at -11.9 ps and hold at +3.2 ps (estimates), before its
+build folder was lost with its build machine during the detailed route
+(`runs/r32_bridge_hold_off_build.rst`); run r33 repeats that build
+(`runs/r33_bridge_hold_off_rebuild.rst`).
 
 Three different attempts at a complete detailed route have missed on the present build machine,
 where each pass of the router over the block takes 1.3 to 2.3 hours: r15's single pass, r24's two
@@ -51,8 +58,8 @@ r31 are release builds (`runs/r29_eco_sessions_split_and_hold.rst`,
 ## Targets and results
 
 Bench, mutant and coverage figures come from `signoff run signoff/dci.toml --only
-lock,design,bench,mutants,coverage` in the CI run of commit fc22f87, which holds the registered
-has-next updates; r15's full sign-off run on commit 52f7808, before that change, gave the same
+lock,design,bench,mutants,coverage` on commit 0effd8b (the bridge's hold-off and its bench
+cases); the CI run of commit fc22f87 and r15's full sign-off run on commit 52f7808 gave the same
 mutant figures. Layout figures come from the runs named in
 the table, at the SS corner with placement-estimated parasitics and ideal clocks unless the row
 says otherwise. Timing through the SRAM macros rests on their typical-only views with a 10% derate,
@@ -65,7 +72,7 @@ so those figures are estimates.
 | release latency, return to `desc_valid` | at most 10 cycles | 8 | bench `latency` |
 | burst at two descriptors a beat, one bank | 4·WRQ_DEPTH = 8 beats | 9 | bench `burst` |
 | mutants caught | 85% of all, 70% of control | 27 of 30, 19 of 20 | signoff `mutants` |
-| coverage | 90% lines and branches | 100% lines (849 of 849), 99.67% branches (299 of 300) | signoff `coverage` |
+| coverage | 90% lines and branches | 100% lines (854 of 854), 99.67% branches (301 of 302) | signoff `coverage` |
 | standard cells at synthesis | first estimate about 49,000; corrected plan 130,000 | 128,564 (121,843 logic cells), 22,570 flops | r19 synthesis (RTL of fc22f87); r13: 128,445 |
 | setup at SS, functional mode | WNS 0 | -44.9 ps, TNS -0.42 ns, 39 endpoints, from `u_retpath.picked` into the write data of `banks[1].u_bank.u_low` (estimate: through the macros' typical views), after the ECO stage and its route; shift mode meets setup; r24 without the ECO stage: -52.7 ps | r28 `signoff run`, timing classes |
 | hold at SS and FF, propagated clocks | 0 | met at SS, TT and FF in both modes, after the ECO stage's 111 hold buffers at FF; r24: -15.8 ps at FF | r28 `signoff run`, timing classes |
@@ -181,15 +188,21 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   reset at entry 13 instead of entry 0. The rotation and its one-round bound still hold, and the
   specification fixes neither the first entry of a rotation nor the pool entry a lane takes, so the
   two bank-1 writes it can swap give no wrong result at the ports.
-- The 12 bench runs, five of them with a hazard test chained after them, take 40 s of simulation
-  together in the CI run of commit fc22f87, which is the 40 s that the sign-off command allows
-  before it notes that mutants and gate simulation slow down. The `order` run, which streams two
+- The 12 bench runs, five of them with a hazard test chained after them, took 41 s together in
+  the function run of commit 0effd8b, beside a placement at 8 threads, and 35.3 s in a bench-only
+  run of the same commit's bench. The sign-off command notes runs over 40 s, since mutants and gate simulation repeat
+  them. The `order` run, which streams two
   descriptors of every queue alone and lands the late heads two in a beat, takes 21,871 of their
   93,740 cycles.
 - The lone-queue check of the `order` run lands each queue 7 cycles after the previous one has
   landed, which is after the previous queue's second W1. A longer path from return to pick needs
   a wider spacing, otherwise the next queue is ready in that W1 and the check no longer sees the
   pending last grant alone.
+- Of the `apb_reset` run's one-edge APB reset cases, only those whose next access is set up at
+  edge `f` would catch a bridge that takes an abandoned access's acknowledge for the next one (on
+  the bridge before commit 1ed138c, 5 of them fail with `apb_pready` at `f + 4`). Setups at
+  `f + 1` and `f + 2` and resets two edges after the setup pass on either bridge. How often the
+  completion falls at `f + 9` or `f + 10` rather than `f + 8` is not counted.
 - The arbiter sweep of the `order` run relies on the six-entry output skid: a change of the skid depth
   needs its filler count changed with it.
 - ABC maps without a delay target, because its script in `flow/synth.tcl` leaves out `{D}`.
@@ -200,12 +213,13 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
 ## Release
 
 Release 1.0 has not been made. It is one `make signoff` from a clean checkout of the release
-commit, followed by `signoff run signoff/dci.toml --release` on its build. Run r31 is that build,
-started from synthesis in a clean clone of commit 1f04b3b on a new build machine after r30's
-build folder was lost with its machine. Through the detailed route and the ECO sessions it repeats
-r23's, r24's and r30's figures exactly, and its ECO route's pass 0 left 20,391 violations
-(`runs/r31_release_build_new_machine.rst`). Finish, the hand-off views, the own checks, `signoff
-run` and the release run have not yet run on it, so no row of the table above comes from it yet.
+commit, followed by `signoff run signoff/dci.toml --release` on its build. Run r31 was such a
+build of commit 1f04b3b; it reached the ECO route before its build folder was lost with its build
+machine (`runs/r31_release_build_new_machine.rst`), and its RTL is older than the bridge hold-off
+of commit 1ed138c. The release build therefore starts again from synthesis on the present RTL:
+r32 reached global route before its folder was lost the same way, and r33 repeats it. Finish, the
+hand-off views, the own checks, `signoff run` and the release run have not run on the present
+RTL, so no layout row of the table above comes from it.
 
 ## Building
 
