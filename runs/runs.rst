@@ -361,6 +361,16 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - not routed
      - 140,177 cells at placement, 22 SLVT
      - synthesis 216, floorplan 13, scan 4, grid 119, global placement 1,355, placement 485 (beside the function checks), tree 458, hold 549, shift 276, global route 2,007
+   * - r33
+     - ``make eco`` on 0effd8b (RTL of 1ed138c; flow as r31), from synthesis on a new build machine; 8 threads, route at 12
+     - ECO sessions (the ECO route was stopped as it started); sign-off timing on the two-pass route
+     - -11.9 at global route (as r32); -43.5 in sign-off on the two-pass route; +0.1 after the setup session, +0.4 after the hold session (estimated)
+     - -0.022 at global route; -0.95 in sign-off on the route
+     - +3.2 at global route; -10.9 at FF in sign-off on the route; +5.0 at FF after the hold session (estimated)
+     - 0
+     - 50,722 after pass 0, 8,689 after pass 1
+     - 140,177 cells at placement, 22 SLVT (as r32); 1,265,670 um of routed wire
+     - synthesis 214, floorplan 14, scan 5, grid 126, global placement 1,382, placement 471, tree 496, hold 622, shift 323, global route 2,061; route 8,825 (pin access 305, pass 0 3,256, pass 1 5,159; peak 47.8 GB); extractions 85, 89, 81; clock session 138, setup 213, hold 278; sign-off timing: slack 612, electrical 610, clocks 1,768 (-j 6)
 
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
@@ -373,4 +383,4 @@ Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `
 `r23 <r23_clean_build_to_global_route.rst>`__, `r24 <r24_two_pass_route.rst>`__, `r25 <r25_route_repair.rst>`__,
 `r26 <r26_layer_adjustments.rst>`__, `r27 <r27_eco_on_two_pass_route.rst>`__,
 `r28 <r28_eco_route_and_signoff.rst>`__, `r29 <r29_eco_sessions_split_and_hold.rst>`__, `r30 <r30_release_build_to_eco_sessions.rst>`__,
-`r31 <r31_release_build_new_machine.rst>`__, `r32 <r32_bridge_hold_off_build.rst>`__.
+`r31 <r31_release_build_new_machine.rst>`__, `r32 <r32_bridge_hold_off_build.rst>`__, `r33 <r33_bridge_hold_off_rebuild.rst>`__.

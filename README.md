@@ -19,11 +19,15 @@ layout and timing class, on the flow of commit c564570. It fails on setup (-44.9
 `signoff/pending`; hold is met at every corner, and IR drop, grid, macros and placement pass.
 The present RTL adds one change to r28's: the APB bridge starts no access in the two APB cycles
 after its reset (commit 1ed138c), so that an acknowledge of a request that the reset abandoned is
-never taken for the next access. No routed layout carries that change yet. Run r32 built it from
-synthesis through global route, with setup at -11.9 ps and hold at +3.2 ps (estimates), before its
-build folder was lost with its build machine during the detailed route
-(`runs/r32_bridge_hold_off_build.rst`); run r33 repeats that build
-(`runs/r33_bridge_hold_off_rebuild.rst`).
+never taken for the next access. Run r33 builds it from synthesis on the flow of the release
+builds r30 and r31 (`runs/r33_bridge_hold_off_rebuild.rst`; r32 reached global route with the same figures
+before its build folder was lost, `runs/r32_bridge_hold_off_build.rst`). Its two detailed-route
+passes leave 8,689 violations (r24: 9,428). Sign-off timing on that route, before the ECO stage,
+reads setup -43.5 ps at SS, hold -10.9 ps at FF and 45 pins over the slew limit at SS (r24:
+-52.7 ps, -15.8 ps, 108 pins); these are estimates through the macros' typical views. Its ECO
+sessions read +0.4 ps of setup and +5.0 ps of hold, estimated for the changed nets, but their
+route, finish and the full sign-off run have not run on the present RTL, so the table below still
+gives r28's figures.
 
 Three different attempts at a complete detailed route have missed on the present build machine,
 where each pass of the router over the block takes 1.3 to 2.3 hours: r15's single pass, r24's two
@@ -217,9 +221,10 @@ commit, followed by `signoff run signoff/dci.toml --release` on its build. Run r
 build of commit 1f04b3b; it reached the ECO route before its build folder was lost with its build
 machine (`runs/r31_release_build_new_machine.rst`), and its RTL is older than the bridge hold-off
 of commit 1ed138c. The release build therefore starts again from synthesis on the present RTL:
-r32 reached global route before its folder was lost the same way, and r33 repeats it. Finish, the
-hand-off views, the own checks, `signoff run` and the release run have not run on the present
-RTL, so no layout row of the table above comes from it.
+r32 reached global route before its folder was lost the same way, and r33 repeats it through the
+detailed route and the ECO sessions. The ECO route, finish, the hand-off views, the own checks,
+`signoff run` and the release run have not run on the present RTL, so no layout row of the table
+above comes from it.
 
 ## Building
 
