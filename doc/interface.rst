@@ -396,7 +396,8 @@ to the edge that completes the access, 7 when a synchronizer resolves late.
 The core performs the access within 5 core cycles after the request reaches
 it, which is well inside one APB cycle at the two clock periods. Accesses can
 follow back to back at one per 6 APB cycles. An access refused because the core
-is in reset takes 4 APB cycles.
+is in reset takes 4 APB cycles, except the first after an APB reset (see
+`Resets`_).
 
 Resets
 ------
@@ -433,9 +434,11 @@ APB reset alone
    ``f + 4``. Any acknowledge of an abandoned access has dropped by then and is
    never taken for the next access, which is performed normally. A read or write
    whose setup phase starts at edge ``f``, ``f + 1`` or ``f + 2`` completes at
-   edge ``f + 8`` when the core is out of reset, and a later one takes the 6 APB
-   cycles of `APB accesses`_. Each synchronizer may add one edge, so the
-   completion can move to ``f + 9`` or ``f + 10``.
+   edge ``f + 8`` when the core is out of reset, and at edge ``f + 6``, with
+   ``apb_pslverr`` high, when the core refuses it in reset. Each synchronizer
+   may add one edge to the first of these, so that completion can move to
+   ``f + 9`` or ``f + 10``. A later access takes the APB cycles of
+   `APB accesses`_.
 
 Core reset alone
    The bridge keeps running, and the outcome of an access depends on when the
@@ -449,8 +452,9 @@ Core reset alone
         - Outcome
       * - setup phase begins while the core is in reset, before ``rst_n`` rises
         - ``apb_pslverr`` high and no effect. The access ends 4 APB cycles
-          after its setup phase once the bridge has seen the reset, and
-          otherwise 63 core cycles after the core leaves reset.
+          after its setup phase once the bridge has seen the reset (the first
+          after an APB reset as under APB reset alone), and otherwise 63 core
+          cycles after the core leaves reset.
       * - outstanding when the core reset begins
         - Ends normally when the core performed it before the reset, and the
           reset then clears what it wrote. Also ends normally when its
