@@ -1,11 +1,16 @@
 # Leaf clock nets whose sinks see more slew than the limit, at the corner loaded, are split once: the
 # sinks' box is cut in two halves, and the half farther from the driver moves behind a copy of the
-# driver, placed at that half's centre and fed from the driver's own input, so both halves keep the driver's level in the
-# tree. Nets that drive buffers or clock gates stay, since a copy of their driver moves a whole
-# subtree (in a first ECO run a copy at the far one of two buffers left hold at -60.7 ps at SS).
-# With estimate 0 the parasitics loaded stand and the caller legalizes.
+# driver, placed at that half's centre and fed from the driver's own input, so both halves keep the
+# driver's level in the tree. The driver itself moves to the centre of the half that it keeps: in
+# run r33 it stayed at one corner of the sinks' box, 75 um from the far end of its half, and that
+# net, routed on M2 and M3, left 61.3 ps of slew at TT where the limit is 60. The caller
+# legalizes both, and routes the driver's input and output nets again. Nets that drive buffers or
+# clock gates stay, since a copy of their driver moves a whole subtree (in a first ECO run a copy at
+# the far one of two buffers left hold at -60.7 ps at SS). With estimate 0 the parasitics loaded
+# stand and the caller legalizes.
 proc split_clock_nets {limit report_file {estimate 1}} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set file [open $report_file w]
     if {$estimate} { estimate_parasitics -placement }
     set candidates {}
@@ -86,8 +91,12 @@ proc split_clock_nets {limit report_file {estimate 1}} {
         }
         $copy setLocation $cx $cy
         $copy setPlacementStatus PLACED
-        puts $file [format "%s: %d sinks, worst slew %.1f ps; %d moved behind %s" \
-            [$net getName] [llength $sinks] $worst [llength $far] [$copy getName]]
+        lassign [lindex $centres [expr {1 - $moved}]] nx ny
+        $driver_inst setLocation $nx $ny
+        puts $file [format "%s: %d sinks, worst slew %.1f ps; %d moved behind %s at (%.1f, %.1f) um, the driver moved from (%.1f, %.1f) to (%.1f, %.1f) um" \
+            [$net getName] [llength $sinks] $worst [llength $far] [$copy getName] \
+            [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [expr {double($dx) / $dbu}] \
+            [expr {double($dy) / $dbu}] [expr {double($nx) / $dbu}] [expr {double($ny) / $dbu}]]
     }
     puts $file "[llength $candidates] clock nets split, limit $limit ps"
     close $file

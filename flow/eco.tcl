@@ -8,9 +8,6 @@ set corner [lindex $corners 0]
 set name $::env(ECO_NAME)
 read_libs $corners
 read_db $::env(INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 kit_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -18,7 +15,10 @@ set block [ord::get_db_block]
 # parasitics of the routed wires from flow/extract.tcl, read back from SPEF, since
 # extract_parasitics alone leaves the timer without them (a first run timed r24's block 114 ps off
 # sign-off's hold) and a database written after it in the same session is not fit to route; the
-# nets without wires, and those that the repair changes, are estimated from their placement
+# nets without wires, and those that the repair changes, are estimated from their placement.
+# The parasitics come before the constraints, as in flow/eco_vt.tcl, because the port budgets are
+# referred to the register nearest the mean clock arrival when the constraints are read; the nets
+# without wires are therefore estimated before any clock is known, as signal wires.
 estimate_parasitics -placement
 if {[llength $corners] == 1} {
     read_spef $::env(SPEF)
@@ -26,6 +26,9 @@ if {[llength $corners] == 1} {
     # the kit has one set of extraction rules, so every corner reads the same file
     foreach c $corners { read_spef -corner $c $::env(SPEF) }
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_checks -path_delay min_max -group_path_count 10 -sort_by_slack -digits 1 > $reports/${name}_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical_before.txt
 
@@ -69,10 +72,12 @@ if {$corner eq "typical"} {
     set_dont_use $slvt_cells
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 }
+# cells that keep their master and place are held; the clock split moves drivers
 set held {}
 foreach inst [$block getInsts] {
     set key [$inst getName]
     if {[dict exists $before $key] && [lindex [dict get $before $key] 0] eq [[$inst getMaster] getName]
+        && [lindex [dict get $before $key] 1] eq [$inst getLocation]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
