@@ -7,10 +7,10 @@ repository, with its signal pins on M4 and M5 at the die edge, its own routing
 on M1 to M7 and a supply mesh on M8 and M9. The ports and their rules are
 specified in the `interface <interface.rst>`__ chapter.
 
-The block is not signed off yet. Figures marked r33 come from run r33 (RTL
-1ed138c, flow 68451cd): two detailed-route passes, the ECO stage, the route of
+The block is not signed off yet. Figures marked r34 come from run r34 (RTL
+1ed138c, flow b428749): two detailed-route passes, the ECO stage, the route of
 the nets it changed and the threshold swaps after it, on a database whose
-detailed route is not finished (``runs/r33_bridge_hold_off_rebuild.rst``).
+detailed route is not finished (``runs/r34_clock_split_driver.rst``).
 Figures marked r15 come from run r15 (RTL 9ed5f92, flow 52f7808), the first
 routed block.
 
@@ -64,7 +64,7 @@ Pins
 ~~~~
 
 ======================  =====  =====  ===================  ====
-Interface               Edge   Layer  Span (run r33)       Pins
+Interface               Edge   Layer  Span (run r34)       Pins
 ======================  =====  =====  ===================  ====
 read tags               north  M5     x 7.31 to 68.08      32
 read return             north  M5     x 74.56 to 256.91    298
@@ -77,7 +77,7 @@ APB                     east   M4     y 39.32 to 150.73    83
 ======================  =====  =====  ===================  ====
 
 Every pin is 0.024 um wide and reaches 0.084 um into the block. The spans
-above are those of run r33, from its ``dci.pins``, and equal run r28's. In run
+above are those of run r34, from its ``dci.pins``, and equal runs r33's and r28's. In run
 r15 each group was packed at two tracks apart (read return over x 151.55 to 180.06 um). From run
 r18 on, each group is spread evenly over the share of its edge that
 the floorplan gives it (north: read tags 2 to 26% and read return 28 to 98% of
@@ -134,16 +134,16 @@ that the Liberty views give as their minimum and maximum clock tree path. Both
 are rising-edge figures from the pin to a register or macro clock pin, without
 the block's derate. The latest arrival of ``clk`` is at the clock pins of the
 descriptor macros. With the block's 5% derate (``reports/views_ss.txt`` and
-``views_ff.txt``) ``clk`` spreads from 445.2 to 719.5 ps at SS and from 272.9
-to 444.0 ps at FF in run r33 (r15: 400.1 to 630.2 ps and 260.9 to 423.0 ps).
+``views_ff.txt``) ``clk`` spreads from 445.2 to 719.4 ps at SS and from 272.9
+to 444.0 ps at FF in run r34 (r15: 400.1 to 630.2 ps and 260.9 to 423.0 ps).
 
 ============  ======  =================  =================  ========
 Clock         Corner  Minimum (ps)       Maximum (ps)       Run
 ============  ======  =================  =================  ========
-``clk``       SS      468.6              685.2              r33
-``clk``       FF      287.3              422.8              r33
-``apb_clk``   SS      68.2               81.0               r33
-``apb_clk``   FF      43.8               54.1               r33
+``clk``       SS      468.6              685.2              r34
+``clk``       FF      287.2              422.8              r34
+``apb_clk``   SS      68.2               81.0               r34
+``apb_clk``   FF      43.8               54.1               r34
 ============  ======  =================  =================  ========
 
 Ports and their registers
@@ -239,7 +239,7 @@ the M9 straps of their net at every crossing. The chip joins them with its own
 M9 laid on the block's M9 straps. Between the straps the block draws nothing on
 M8 and M9.
 
-In run r33 the static drop inside the block was 2.55% on ``VDD`` and on
+In run r34 the static drop inside the block was 2.55% on ``VDD`` and on
 ``VSS`` (17.9 mV, at the link register file ``u_list.u_link0``), with the
 supply applied at the block's 24 M9 pin shapes of each net and 99.1 mW for the
 block, the memory macros at their stated 3.0 mW for a 256x64 SRAM and 2.0 mW
@@ -282,7 +282,7 @@ as routed wires laid down before its global route.
 ``make check-m7`` checks that no M7 shape of the routed block comes within
 0.048 um of a reserved track's centre line, and ``make check-m7-abstract``
 that the abstract leaves the same room and still covers every M7 shape of the
-routed block. Both passed on run r33's database and its abstract. Both judge
+routed block. Both passed on run r34's database and its abstract. Both judge
 by the layer's minimum spacing, and neither checks the end-of-line rules of M7
 where a wire of the block ends beside a reserved track.
 
@@ -298,7 +298,7 @@ change from run to run. The ECO stage adds delay cells on some chain links but c
 chain's order.
 
 =======================  ===========  ==============  ======
-Chains                   Clock        Length (r33)    Parity
+Chains                   Clock        Length (r34)    Parity
 =======================  ===========  ==============  ======
 0 to 12                  ``clk``      1,498 flops     even
 13, 14                   ``clk``      1,497 flops     odd
@@ -308,7 +308,7 @@ Chains                   Clock        Length (r33)    Parity
 The tester shifts with ``scan_en`` and ``scan_mode`` high and both clocks at
 10 ns. ``scan_mode`` opens every clock gate. Both must be low in functional
 mode, tied low or driven low by the chip's test controller. The scan ports are
-timed with 40% of the period outside the block, 4 ns while shifting. Run r33's
+timed with 40% of the period outside the block, 4 ns while shifting. Run r34's
 final netlist shifted 22,572 flops through all 16 chains in 1,562 cycles in
 simulation (``make scan-sim-final``).
 

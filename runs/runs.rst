@@ -4,7 +4,7 @@ Runs
 One row for each run of the flow that decided something. Timing is at the SS corner with
 placement-estimated parasitics and ideal clocks unless the row says otherwise. Hold is the worst hold
 slack at SS. Overflow is the global-route overflow, and the DRC count is the router's.
-``signoff.csv`` holds the figures of r33's sign-off run, as written by ``signoff run --record``.
+``signoff.csv`` holds the figures of r34's sign-off run, as written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +371,16 @@ slack at SS. Overflow is the global-route overflow, and the DRC count is the rou
      - 50,722 after pass 0, 8,689 after pass 1, 18,961 after the ECO route's pass 0; sign-off's routing check 9,146 markers, 1,188 shorts, no open
      - 140,177 cells at placement, 22 SLVT (as r32); final 148,514 cells, 1,104 SLVT; 1,266,206 um of routed wire
      - synthesis 214, floorplan 14, scan 5, grid 126, global placement 1,382, placement 471, tree 496, hold 622, shift 323, global route 2,061; route 8,825 (pin access 305, pass 0 3,256, pass 1 5,159; peak 47.8 GB); extractions 85, 89, 81, 82; clock session 138, setup 213, hold 278; ECO route 4,096; threshold swaps 309 and 305; finish 125; views and abstract 582, GDS 26; sign-off 4,323 (after the ECO route) and about 3,670 (final), -j 12
+   * - r34
+     - ``make`` to ``7_final`` on b428749 (RTL of 1ed138c): r33's build through the two-pass route, the ECO stage made again with the clock split moving its driver and the sessions reading the parasitics first; 8 threads, route at 12
+     - ECO route pass 0, threshold swaps, finish, views, own checks and ``signoff run`` with every class: SIGNOFF OPEN with routing, DRC and LVS open
+     - -43.5 before the setup session (as r33); -23.5 after the ECO route (threshold-swap stage); +1.7 after the swaps (sign-off)
+     - 0 after the swaps (sign-off)
+     - +5.0 after the hold session (estimated); +5.2 at FF after the swaps (sign-off)
+     - 0
+     - 18,965 after the ECO route's pass 0; sign-off's routing check 9,180 markers, 1,173 shorts, no open
+     - final 148,513 cells, 1,065 SLVT; 1,266,083 um of routed wire
+     - extractions 68, 68, 74; clock session 128, setup 203, hold 223; ECO route 3,417 (pass 0 3,087; peak 47.8 GB); threshold swaps 233; finish 92; views and abstract 407, GDS 21; sign-off about 3,580, -j 12
 
 Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `r03 <r03_registered_retire.rst>`__, `r04 <r04_apb_chain_ports.rst>`__, `r05 <r05_first_route.rst>`__,
 `r06 <r06_slvt_setup_repair.rst>`__, `r07 <r07_repair_after_global_route.rst>`__,
@@ -383,4 +393,4 @@ Records: `r01 <r01_first_placement.rst>`__, `r02 <r02_split_placement.rst>`__, `
 `r23 <r23_clean_build_to_global_route.rst>`__, `r24 <r24_two_pass_route.rst>`__, `r25 <r25_route_repair.rst>`__,
 `r26 <r26_layer_adjustments.rst>`__, `r27 <r27_eco_on_two_pass_route.rst>`__,
 `r28 <r28_eco_route_and_signoff.rst>`__, `r29 <r29_eco_sessions_split_and_hold.rst>`__, `r30 <r30_release_build_to_eco_sessions.rst>`__,
-`r31 <r31_release_build_new_machine.rst>`__, `r32 <r32_bridge_hold_off_build.rst>`__, `r33 <r33_bridge_hold_off_rebuild.rst>`__.
+`r31 <r31_release_build_new_machine.rst>`__, `r32 <r32_bridge_hold_off_build.rst>`__, `r33 <r33_bridge_hold_off_rebuild.rst>`__, `r34 <r34_clock_split_driver.rst>`__.

@@ -14,11 +14,11 @@ dci,core_area_um2,49114.8
 dci,die_area_um2,50089.9
 dci,excepted_endpoints,260
 dci,exceptions,10
-dci,hold_slack_ns,0.001169
+dci,hold_slack_ns,0.005202
 dci,max_delays_ns,1.25
 dci,period_ns,1.25
-dci,power_mw,99.1356
-dci,setup_slack_ns,0.004373
+dci,power_mw,99.1351
+dci,setup_slack_ns,0.00173
 dci,synth_cells,128340
 dci,timed_endpoints,95808
-dci,wire_length_um,1.26621e+06
+dci,wire_length_um,1.26608e+06

@@ -6,7 +6,7 @@ the DMA read engine, puts the descriptors that return out of order back in ring 
 at a pace set by the consumer's occupancy events. It is one flat hardened block, `dci`, on ASAP7 at
 800 MHz, with eight 256x64 SRAM macros and four 128x64 register files. The chip carries four instances.
 
-![routed block, run r33](runs/r33_routed.png)
+![routed block, run r34](runs/r34_routed.png)
 
 The block is not signed off. The RTL of commit e2c5088 was frozen with a core of 261.36 x 187.92 um
 (die 263.52 x 190.08 um), fixed from its synthesized area at 52% utilization and 1.4:1. Since then
@@ -15,14 +15,15 @@ last change is the APB bridge's hold-off (commit 1ed138c): it starts no access i
 cycles after its reset, so that an acknowledge of a request that the reset abandoned is never
 taken for the next access.
 
-The layout and timing rows of the table below come from run r33, a build of the present RTL from
-synthesis on the flow of commit 68451cd (`runs/r33_bridge_hold_off_rebuild.rst`): the router's two
-whole-block passes, the ECO stage (clock slew at TT, setup at SS, hold at FF with SS loaded, on
-the extracted parasitics) and the route of the nets it changed, threshold swaps on the routed
+The layout and timing rows of the table below come from run r34 (`runs/r34_clock_split_driver.rst`):
+r33's build of the present RTL from synthesis (`runs/r33_bridge_hold_off_rebuild.rst`), with the
+ECO stage and everything after it made again on the flow of commit b428749. That is the router's
+two whole-block passes, the ECO stage (clock slew at TT, setup at SS, hold at FF with SS loaded,
+on the extracted parasitics) and the route of the nets it changed, threshold swaps on the routed
 database, finish, the hand-off views, the project's own checks and one `signoff run` with every
-class. The run ends SIGNOFF OPEN: setup (+4.4 ps at SS), hold, slew, port skew, IR drop and every
-function and logic class pass, while routing, DRC, LVS and clock slew at TT (61.3 ps on 2 pins)
-stay open, as listed in `signoff/pending`. Timing, power and IR drop are estimates, since the
+class. The run ends SIGNOFF OPEN: setup (+1.7 ps at SS), hold, slew, port skew, clock slew, IR
+drop and every function and logic class pass, while routing, DRC and LVS stay open, as listed in
+`signoff/pending`. Timing, power and IR drop are estimates, since the
 memory macros have typical views only.
 
 Three different attempts at a complete detailed route have missed on the present build machine,
@@ -47,7 +48,7 @@ with their build machines (`runs/r30_release_build_to_eco_sessions.rst`,
 
 ## Targets and results
 
-Every figure below comes from run r33 unless the row names another run: `signoff run
+Every figure below comes from run r34 unless the row names another run: `signoff run
 signoff/dci.toml` with every class on its final database, GDS and netlists, or the project's own
 checks on the same build. Timing is on the extracted parasitics of the routed block with
 propagated clocks. Timing through the SRAM macros rests on their typical-only views with a 10%
@@ -62,24 +63,24 @@ derate, and their power is their stated figure, so timing, power and IR drop are
 | bench on both netlists | every run | pass, from three random starts and from all ones | signoff `gatesim` |
 | mutants caught | 85% of all, 70% of control | 27 of 30, 19 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 100% lines (854 of 854), 99.67% branches (301 of 302) | signoff `coverage` |
-| standard cells at synthesis | first estimate about 49,000; corrected plan 130,000 | 128,352, 22,572 flops | r33 synthesis; r19 on the RTL of fc22f87: 128,564 |
-| setup at SS, functional mode | WNS 0 | +4.4 ps, from `u_sched.last_member_above[7]` into `pick_member[7]`; shift mode +530.8 ps; r28: -44.9 ps | signoff `slack` |
-| hold at SS, TT and FF | 0 | +1.2 ps at FF, +9.6 ps at TT, +18.6 ps at SS, in both modes | signoff `slack` |
+| standard cells at synthesis | first estimate about 49,000; corrected plan 130,000 | 128,352, 22,572 flops | r33 synthesis (r34 is built on it); r19 on the RTL of fc22f87: 128,564 |
+| setup at SS, functional mode | WNS 0 | +1.7 ps, from `ret_data[235]` into `u_retpath.beat_data[235]`; shift mode +530.8 ps; r33: +4.4 ps | signoff `slack` |
+| hold at SS, TT and FF | 0 | +5.2 ps at FF, +13.7 ps at TT, +18.5 ps at SS, in both modes; r33: +1.2 ps at FF | signoff `slack` |
 | utilization | 52% at the floorplan | 50.9% from the synthesized area (r10), 58.6% after routing | signoff `placement`, `make check-physical` |
-| SLVT share | at most 28% of cells | 0.74% (1,104 of 148,514 cells) | `make check-physical` |
-| slew and capacitance | the cells' Liberty limits | met at SS, TT and FF in both modes; r28: 16 pins over | signoff `electrical` |
+| SLVT share | at most 28% of cells | 0.72% (1,065 of 148,513 cells) | `make check-physical` |
+| slew and capacitance | the cells' Liberty limits | met at SS, TT and FF in both modes, the worst slew 308.8 ps at SS against 320 ps | signoff `electrical` |
 | port budgets, drivers, loads, exceptions | the locked limits | pass | signoff `sdc`, `constrained`, `exceptions` |
 | floorplan and scan targets | pins by edge, mirrored bank pairs, keep-outs, 16 chains, M7 reservation blockages, frozen outline | pass | `make check-floorplan` on the CI's global placement |
 | no 256x128 view | none in netlists, databases or settings | pass | `make check-no-256x128` |
 | scan shift through every chain | 16 chains | pass on the final netlist, 22,572 flops in 1,562 cycles, in the order re-made after the tree | `make scan-sim-final` |
-| static IR drop | at most 3% per rail | 2.55% on VDD and on VSS (17.8 and 17.9 mV at `u_list.u_link0`, 99.1 mW); r28: 2.55% and 2.56% | signoff `ir` |
-| DRC | the kit's deck, no class of error beyond a stock block's | 7 judged rules fail with 114 markers on 108 of 540 windows (M4.S.2 34, M4.S.1 28, M4.AUX.3 20, V4.S 18, M6.S.2 6, V5.S 6, M5.S.2 2); r28: 9 rules, 185 markers | signoff `drc` |
-| routing rules | the technology LEF's rules, no open or short | 31 of 35 items fail, 9,146 markers (M2 end-of-line keep-out 4,350) and 1,188 shorts; no net open; r28: 10,807 markers and 1,653 shorts | signoff `routing` |
-| LVS | every pin on its net | 594 shorts, one of them between VDD and VSS; r28: 582 | signoff `lvs` |
+| static IR drop | at most 3% per rail | 2.55% on VDD and on VSS (17.8 and 17.9 mV at `u_list.u_link0`, 99.1 mW) | signoff `ir` |
+| DRC | the kit's deck, no class of error beyond a stock block's | 7 judged rules fail with 127 markers on 108 of 540 windows (M4.S.2 42, M4.S.1 28, M4.AUX.3 24, V4.S 16, M6.S.2 8, V5.S 7, M5.S.2 2); r33: 7 rules, 114 markers | signoff `drc` |
+| routing rules | the technology LEF's rules, no open or short | 30 of 34 items fail, 9,180 markers (M2 end-of-line keep-out 4,350) and 1,173 shorts; no net open; r33: 9,146 markers and 1,188 shorts | signoff `routing` |
+| LVS | every pin on its net | 587 shorts, one of them between VDD and VSS; r33: 594 | signoff `lvs` |
 | routed M7 reservation | no M7 shape on a reserved track | pass, 0 shapes on the 1,373 reserved tracks, on the layout and on the abstract | `make check-m7`, `make check-m7-abstract` |
 | four-state simulation | no control output unknown after reset | pass | `make four-state` |
-| clock port skew and clock slew | 62.5 ps at port registers, 60 ps slew | port skew of `clk` 56.6 ps at SS, met (543 port registers); clock slew 61.3 ps at TT on 2 of 22,572 pins (`u_walker.skid_read[2]`); r28: 63.2 ps and 158.1 ps on 6 pins | signoff `clocks` |
-| clock tree at SS, routed | (reported) | flop insertion delay 532.9 to 735.5 ps; macro clock pins 573.5 to 664.6 ps | `make check-physical` |
+| clock port skew and clock slew | 62.5 ps at port registers, 60 ps slew | port skew of `clk` 56.6 ps at SS (543 port registers), clock slew 47.9 ps at TT (`u_walker.skid[4].value[120]`), both met; r33: 56.6 ps and 61.3 ps on 2 of 22,572 pins | signoff `clocks` |
+| clock tree at SS, routed | (reported) | flop insertion delay 532.9 to 735.4 ps; macro clock pins 573.4 to 664.6 ps | `make check-physical` |
 
 The write-queue depth is 2 by default, the smallest accepted, which gives the fewest cells. The
 first estimate of about 49,000 cells left out most of the per-slot and per-queue logic and the
@@ -98,26 +99,25 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   and left 35,629 violations after its pass 0 (`runs/r25_route_repair.rst`). Larger global-route
   adjustments on M2 to M4 (r26) gave the first pass 15% fewer markers for 43.4 ps of setup at
   global route, so they are not used (`runs/r26_layer_adjustments.rst`). The ECO route routes
-  only the nets that the ECO sessions took up, in one pass 0 (r33: 759 nets, 1 h 1 min, 18,961
+  only the nets that the ECO sessions took up, in one pass 0 (r34: 773 nets, 51 min, 18,965
   violations, most of the 4,682 on M1 being the router's reading of the clock nets' non-default
   rule, which sign-off does not apply).
-- Setup, hold and slew. The ECO sessions judge the nets that they change from placement, and
-  their route comes out slower: in r33 the setup session's +0.1 ps became -22.5 ps at SS in
-  sign-off, on the scheduler's pick path, with 2 pins over the slew limit on one scan flop's
-  output net. `flow/eco_vt.tcl` repairs such last misses on the routed database by threshold
-  swaps alone, since the kit's L, R and SL cells share outline and pins, so no wire changes
-  (r33: 140 cells, 38 of them hold delay cells), after which sign-off meets setup (+4.4 ps at SS),
-  hold (+1.2 ps at FF) and slew. Hold in the shift mode is not loaded by that stage and is left to
-  sign-off. The ECO sessions read their constraints before the parasitics, so their port budgets
-  are referred to a register chosen on placement estimates (8.9 ps off sign-off's on r33's input
-  paths); the threshold-swap stage reads them in the other order.
-- Clocks. The port flops of each edge have a subtree of their own; in r33 sign-off reads 56.6 ps
-  of port skew for `clk` at SS against 62.5 ps. The ECO clock session splits leaf nets whose clock
-  slew at TT, judged from placement, is over 55 ps, and moves port registers, scan chain heads and
-  tails included, off skew buffers. After the route, 2 clock pins read 61.3 ps at TT against
-  60 ps (`u_walker.skid_read[2]`), in the half of a split south-edge port net that stays behind
-  the original driver; the session cannot judge that half before its route, since its stored
-  parasitics still hold every sink of the net.
+- Setup, hold and slew margins. The ECO sessions judge the nets that they change from placement,
+  and their route comes out slower: in r34 the setup session's +0.1 ps became -23.5 ps at SS on
+  the routed wires (the threshold-swap stage's own timing). `flow/eco_vt.tcl` repairs such last
+  misses on the routed database by threshold swaps alone, since the kit's L, R and SL cells share
+  outline and pins, so no wire changes (r34: 94 cells), after which sign-off meets setup (+1.7 ps
+  at SS), hold (+5.2 ps at FF) and slew. The margins are small, and timing through the macros is
+  an estimate. Hold in the shift mode is not loaded by that stage and is left to sign-off.
+- Clocks. The port flops of each edge have a subtree of their own; in r34 sign-off reads 56.6 ps
+  of port skew for `clk` at SS against 62.5 ps, 5.9 ps of margin. The ECO clock session splits
+  leaf nets whose clock slew at TT, judged from its stored parasitics, is over 55 ps, moves the
+  driver to the centre of the half it keeps, and moves port registers, scan chain heads and tails
+  included, off skew buffers. The session still cannot judge a split net before its route, since
+  its stored parasitics hold every sink of the net as it was; in r34 the worst clock pin reads
+  47.9 ps at TT after the route. Leaf clock nets are routed on the signal layers (the global
+  router keeps the clock layers for nets that clock no register), so a long leaf net can still
+  land on M2 and M3.
 - The walker's pick loop (link register file read, W4 terms, landed lookup and arbiter) and the
   allocator's `free_odd` and `free_even` loop keep their one-cycle paths. They meet at global route
   in r18 and r19 within 2 ps.
@@ -133,7 +133,7 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
   in W2, when its value reaches no enabled read and no valid W3 register, so no port sees it. One branch
   is not covered (`dci_apb.v`, the access phase ending without `psel` and `penable`), because an APB3
   master holds them until `apb_pready`.
-- In r33's sign-off run, as on commit fc22f87, the bench catches 27 of 30 mutants and 19 of 20 in
+- In r34's sign-off run, as on commit fc22f87, the bench catches 27 of 30 mutants and 19 of 20 in
   control logic. Besides the two above, two survive. Bit 10 of the free
   count after a take stuck at 0 (`dci_alloc.v`) is equivalent, because the count never exceeds
   1,024 and a slot freed in the same cycle was not free, so the new count is at most 1,023. The
@@ -169,10 +169,10 @@ cells and flops by unit gives the figures (`make cells-by-unit`).
 Release 1.0 has not been made. It is one `make signoff` from a clean checkout of the release
 commit, followed by `signoff run signoff/dci.toml --release` on its build, under which an open item
 fails. Run r33 built the present RTL from an empty build folder, over two sessions on one machine,
-each stage made by make from the checkout as its inputs then stood (commits 0effd8b to 68451cd).
-Its sign-off run leaves routing, DRC, LVS and clock slew open, so the release bars cannot be met
-on it. `signoff run --release` was started on r33's build before its last threshold swaps and
-stopped when that build changed, so it has not run to its end.
+each stage made by make from the checkout as its inputs then stood (commits 0effd8b to 68451cd),
+and run r34 made its ECO stage and every later stage again on the flow of commit b428749. The
+sign-off run of r34 leaves routing, DRC and LVS open, so the release bars cannot be met on it.
+`signoff run --release` has not run to its end on either build.
 
 ## Building
 
