@@ -27,7 +27,9 @@ that the ECO clock session had split. Read on r33's final database with sign-off
   south-edge half is on M4 and M5, and reads 47 ps.
 - The global router keeps the clock layers (M4 to M7) for clock nets that clock no register. A leaf
   net like this one takes the signal layers, so its guides were on M1 to M4 already after the
-  clock session.
+  clock session. In r33's main global route (``6_1_grt``), the 3,742 upper clock nets have as
+  much guide length on M2 (5,774 um) as on M1, that is pin access only. The 4,512 leaf clock nets
+  have 41,135 um on M2 and 28,813 um on M3, against 15,514 um on M1.
 
 Changes (commit b428749)
 ------------------------
